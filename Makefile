@@ -9,7 +9,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place ci-place check-constraints check-floorplan early \
+.PHONY: all synth floorplan place clock-tree global-route route final ci-place check-constraints check-floorplan early \
   check-cases layout-image clean-flow
 
 all: place
@@ -34,6 +34,26 @@ place: floorplan
 	$(STAMP) $(STAMPS)/place $(RESULTS)/3_3_place_gp.odb \
 	  $(STAMPS)/floorplan flow/config.mk#DESIGN flow/config.mk#PLACEMENT flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+clock-tree: place
+	$(STAMP) $(STAMPS)/clock_tree $(RESULTS)/4_cts.odb \
+	  $(STAMPS)/place flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/clock_tree.tcl flow/post_cts.tcl constraints/func.sdc -- \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+global-route: clock-tree
+	$(STAMP) $(STAMPS)/global_route $(RESULTS)/5_1_grt.odb \
+	  $(STAMPS)/clock_tree flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
+	  $(ORFS) do-5_1_grt
+
+route: global-route
+	$(STAMP) $(STAMPS)/route $(RESULTS)/5_route.odb \
+	  $(STAMPS)/global_route flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(STAMP) $(STAMPS)/final $(RESULTS)/6_final.gds \
+	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl -- \
+	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # CHECKS
 ci-place: place check-constraints check-floorplan early
@@ -65,7 +85,10 @@ model:
 	$(MAKE) -C model
 
 function:
-	signoff run signoff/cni_rx.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run signoff/cni_rx.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: function ci-place check-cases
+# The function checks and the flow share the machine: six and eight threads.
+ci:
+	$(MAKE) -j2 --output-sync=target function ci-place
+	$(MAKE) check-cases

@@ -237,7 +237,7 @@ Model findings
      - A disable and enable of the link within one round trip lets a stale replay start and message 0 be
        taken as the start of the new link-up period (2,252 states).
      - Serious
-     - ``tx_link_ready`` stays low for at least one round trip after every fall (512 core cycles
-       proposed). The RTL does not enforce a minimum low time.
-     - ``make model`` (link_replay)
-     - open, not built
+     - ``tx_link_ready`` stays low for at least 512 core cycles after every fall and after core reset,
+       longer than one round trip.
+     - ``make model`` (link_replay); bench check on every rise of ``tx_link_ready``
+     - fixed

@@ -405,7 +405,10 @@ Writing LINK_CONTROL.enable = 0 lowers ``tx_link_ready`` at once. While the link
 ignored, open data messages are discarded with their tracker entries and line slots, and a response
 header whose line can no longer complete is discarded when it reaches the head of its queue. Complete
 messages drain to the mesh ports as usual. After enable returns to 1, ``tx_link_ready`` rises only once
-every header queue, the tracker, the data buffer and the output buffers are empty. The receiver then
+every header queue, the tracker, the data buffer and the output buffers are empty, and no earlier than
+512 core cycles after it fell. The same minimum low time of 512 cycles applies after core reset. It is
+longer than a round trip through the transmit block and the return link, so no replay start sent in the
+last link-up period can reach the receiver after the rise. The receiver then
 expects a replay start with R = 0, asks for it again after the retry time-out, and returns every limit
 as credits.
 

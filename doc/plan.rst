@@ -404,10 +404,10 @@ no type and returns nothing, and the transmitter's counts stay short until the l
 The transmitter keeps the transaction IDs of its open data messages distinct, because the tracker
 matches data flits by ID alone.
 
-Open item: ``tx_link_ready`` needs a minimum low time of one round trip after every fall, and we propose
-512 core cycles. In the link_replay model a disable and enable within a round trip let a stale replay
-start and message 0 be taken as the start of the new link-up period (2,252 states). The RTL does not
-enforce a minimum low time yet.
+``tx_link_ready`` stays low for at least 512 core cycles (482 ns) after every fall and after core reset.
+In the link_replay model a disable and enable within a round trip let a stale replay start and message 0
+be taken as the start of the new link-up period (2,252 states). A 9-bit low-time counter in the credit
+control enforces the minimum, and the bench checks it on every rise.
 
 Data buffer
 -----------

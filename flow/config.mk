@@ -78,3 +78,18 @@ export PLACE_DENSITY = 0.62
 # Port buffers are named, or the freed hold buffers (HB3xp67) would serve.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# CLOCK TREE
+# Our hooks build the tree with LVT buffers, hang the SRAMs on the register
+# tree, read the constraints again with the tree built and repair timing at
+# both corners.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -39,6 +39,7 @@ for {set i 0} {$i < $count} {incr i} {
 # converge.
 foreach row [$block getRows] {
   set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
+  set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
   break
 }
 set quarter [expr {($core_right - $core_left) / 4.0}]
@@ -60,8 +61,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
   if {[llength $members] == 0} {
     utl::error FLW 905 "No instance matches $pattern for lane $lane."
   }
-  set left [expr {$core_left + $lane * $quarter + $gap}]
-  set right [expr {$core_left + ($lane + 1) * $quarter - $gap}]
+  # Region edges lie on the site grid, or a cell legalized at an edge juts out of its region.
+  set left [expr {$core_left + round(($lane * $quarter + $gap) / $site_width) * $site_width}]
+  set right [expr {$core_left + round((($lane + 1) * $quarter - $gap) / $site_width) * $site_width}]
   set height [expr {$area / ($::env(LANE_REGION_UTILIZATION) / 100.0) / ($right - $left)}]
   set height [expr {ceil($height / $row_height) * $row_height}]
   set room [expr {$core_top - $core_bottom}]

@@ -27,8 +27,10 @@ module credit_control (
   // LINK READY
   // Drained is taken through a register. While the link is down nothing enters, so a drained
   // seen one cycle late is still true.
-  logic drained_seen;
-  logic rising;
+  logic       drained_seen;
+  logic       rising;
+  logic [8:0] low_time;
+  logic       low_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -38,7 +40,18 @@ module credit_control (
     end
   end
 
-  assign rising = ~tx_link_ready & link_enable & drained_seen;
+  // Link ready stays low for 512 cycles after every fall and after reset, longer than a round trip
+  // through the transmit block, so that no stale replay start from the last link-up period can arrive.
+  always_ff @(posedge clk) begin
+    if (rst || tx_link_ready) begin
+      low_time <= '0;
+    end else if (!low_done) begin
+      low_time <= low_time + 9'd1;
+    end
+  end
+
+  assign low_done = &low_time;
+  assign rising = ~tx_link_ready & link_enable & drained_seen & low_done;
 
   always_ff @(posedge clk) begin
     if (rst || !link_enable) begin

@@ -1,0 +1,1 @@
+# Coverage exclusions, each with its reason
