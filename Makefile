@@ -9,7 +9,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place clock-tree global-route route final ci-place check-constraints check-floorplan early \
+.PHONY: all synth floorplan place clock-tree global-route route final handoff ci-place check-constraints check-floorplan early \
   check-cases layout-image clean-flow
 
 all: place
@@ -55,6 +55,17 @@ final: route
 	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl -- \
 	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# HAND-OFF VIEWS
+# The timing models are written one corner a session, since with both
+# loaded the fast model takes the slow corner's clock-to-output.
+HANDOFF = build/handoff
+handoff: final
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/cni_rx.lef \
+	  $(RESULTS)/cni_rx_slow.lib $(RESULTS)/cni_rx_fast.lib constraints/func.sdc constraints/shift.sdc $(HANDOFF)
+
 # CHECKS
 ci-place: place check-constraints check-floorplan early
 
@@ -92,3 +103,6 @@ function:
 ci:
 	$(MAKE) -j2 --output-sync=target function ci-place
 	$(MAKE) check-cases
+
+# OWN CHECKS
+include scripts/sim.mk

@@ -215,7 +215,13 @@ output register, a flit takes 7.13 to 8.13 core cycles (6.13 to 7.13 before the 
 
 The remaining margin of about four cycles can take a register stage where placement demands one, but
 never inside the loop from elastic write to read register, which sets the buffer depth below. An added
-stage goes into this table and into the latency script's count.
+stage goes into this table.
+
+``make latency`` measures the figure in a zero-delay simulation of the RTL, over 48 phases of the lane
+clock against core_clk, counting core edges from the first edge after the words reach the pins to the
+edge that writes the header SRAM. It gives 9 or 10 cycles (9.10 to 10.08 counted from the pins). The
+table's 11.1 also allows for a 600 ps pointer bus and the synchronizer's worst sampling phase, which a
+zero-delay simulation does not show.
 
 Elastic buffer
 --------------
