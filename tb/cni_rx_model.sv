@@ -27,12 +27,6 @@ package cni_rx_model_pkg;
   localparam logic [15:0] ADDR_CREDIT_WITHHELD = 16'h0040;
 
   localparam int ERROR_REFUSED = 0;
-  localparam int ERROR_TRACKER_FULL = 1;
-  localparam int ERROR_UNMATCHED = 2;
-  localparam int ERROR_OVERFLOW = 3;
-  localparam int ERROR_ALIGNMENT = 4;
-  localparam int ERROR_BAD_CLASS = 5;
-  localparam int ERROR_CRC = 6;
 
   // CRC-16/CCITT, bit 239 first
   function automatic logic [15:0] crc16(logic [239:0] bits);
@@ -233,7 +227,6 @@ package cni_rx_model_pkg;
       end
     endfunction
 
-    // Returns an empty string when the beat is the one expected
     function void push(int q, int index);
       if (ring_tail[q] - ring_head[q] == POOL)
         error_text = "reference: message pool overrun";
@@ -248,6 +241,7 @@ package cni_rx_model_pkg;
       return index;
     endfunction
 
+    // Returns an empty string when the beat is the one expected
     function string check_request_beat(logic [319:0] beat);
       int cls;
       bit network;
@@ -410,6 +404,10 @@ package cni_rx_model_pkg;
     bit stray_replay_next = 0;
     bit bad_class_next = 0;
     bit unmatched_next = 0;
+    bit overfill_next = 0;
+    int stale_after_fall = 0;
+    int stale_left = 0;
+    int stale_total = 0;
 
     // statistics
     int counted_sent = 0;
@@ -421,6 +419,7 @@ package cni_rx_model_pkg;
     int good_replays_sent = 0;
     int refills = 0;
     int corrupted = 0;
+    int stale_sent = 0;
 
     function new(cni_rx_reference reference_model);
       reference = reference_model;
@@ -468,6 +467,9 @@ package cni_rx_model_pkg;
 
     function void link_fall();
       link_up = 0;
+      stale_left = stale_after_fall;
+      stale_total = stale_after_fall;
+      stale_after_fall = 0;
     endfunction
 
     function int logical(logic [7:0] sequence_number);
@@ -748,6 +750,15 @@ package cni_rx_model_pkg;
         payload = {KIND_DATA0, id, 224'hBAD};
         return 1;
       end
+      // A data header beyond the 64 open messages, dropped by the block, which returns its two credits
+      if (overfill_next) begin
+        overfill_next = 0;
+        id = free_id();
+        credit[4]--;
+        credit[6]--;
+        payload = {KIND_HEADER, make_header(CLASS_RESPONSE, 0, 1, id, {28'h0, 84'h2}), 44'd0, 64'd0};
+        return 1;
+      end
       if (half_next) begin
         foreach (open_id[i])
           if (open_sent[i] == 2'b00) begin
@@ -757,6 +768,26 @@ package cni_rx_model_pkg;
           end
       end
       return group_size > 0 ? pick_grouped(payload) : pick_random(payload);
+    endfunction
+
+    // Flits of the last link-up period that arrive up to a round trip after a fall: idles, a replay start
+    // from 0, and headers from sequence 0 on, none of them known to the reference
+    function logic [239:0] stale_flit();
+      logic [239:0] payload;
+      int position;
+      position = stale_total - stale_left;
+      if (position < stale_total / 2) begin
+        payload = {KIND_IDLE, random_body()};
+      end else if (position == stale_total / 2) begin
+        payload = {KIND_REPLAY, random_body()};
+        payload[7:0] = 8'd0;
+      end else begin
+        payload = {KIND_HEADER, make_header(CLASS_REQUEST, 0, 0, 12'($urandom()), {$urandom(), $urandom(),
+                   $urandom(), 16'($urandom())}), 44'd0, 64'd0};
+      end
+      stale_left--;
+      stale_sent++;
+      return payload;
     endfunction
 
     // Notes whether the previous new flit closed a message, for the refill count
@@ -773,7 +804,9 @@ package cni_rx_model_pkg;
       logic [3:0] kind;
       int bit_index;
       bit corrupt;
+      bit stale;
       corrupt = 0;
+      stale = stale_left > 0;
       if (corrupt_cycle.size() > 0 && corrupt_cycle[0] <= cycle) begin
         void'(corrupt_cycle.pop_front());
         corrupt = 1;
@@ -782,6 +815,8 @@ package cni_rx_model_pkg;
       if (invalid_kind_next) begin
         invalid_kind_next = 0;
         payload = {4'($urandom_range(5, 15)), random_body()};
+      end else if (stale_left > 0) begin
+        payload = stale_flit();
       end else if (!link_up) begin
         payload = {KIND_IDLE, random_body()};
       end else if (replay_pending) begin
@@ -829,7 +864,7 @@ package cni_rx_model_pkg;
         bit_index = $urandom_range(0, 255);
         flit[bit_index] = !flit[bit_index];
         corrupted++;
-      end else if (payload[239:236] == KIND_REPLAY)
+      end else if (payload[239:236] == KIND_REPLAY && !stale)
         good_replays_sent++;
       return flit;
     endfunction

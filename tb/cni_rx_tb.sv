@@ -26,6 +26,7 @@ module cni_rx_tb;
   logic [15:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
+  logic scan_mode = 0;
   logic [7:0] scan_out;
 
   cni_rx dut (
@@ -65,7 +66,7 @@ module cni_rx_tb;
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'd0),
     .scan_out(scan_out)
   );
@@ -78,6 +79,7 @@ module cni_rx_tb;
   int lane_skew [4] = '{0, 1, 0, 1};
   bit lane_clock_run [4] = '{1, 1, 1, 1};
   bit lane_clock_stopped [4] = '{0, 0, 0, 0};
+  int lane_mute [4] = '{0, 0, 0, 0};
   real time_limit_ns = 60000.0;
   bit verbose = 0;
 
@@ -184,9 +186,11 @@ module cni_rx_tb;
           next_valid[which] = 0;
           next_data[which] = '0;
         end else begin
-          next_valid[which] = wire_valid[slot % 64];
+          next_valid[which] = wire_valid[slot % 64] && lane_mute[which] == 0;
           next_data[which] = wire_word[slot % 64][which];
         end
+        if (lane_mute[which] > 0)
+          lane_mute[which]--;
         rx_clk[which] = 1;
         rise_time[which] = 1.0e9;
         fall_time[which] = next_time + lane_period / 2.0;
@@ -257,6 +261,7 @@ module cni_rx_tb;
   // MONITOR
   int core_cycle = 0;
   bit reset_seen = 0;
+  int reset_samples = 0;
   bit previous_reset_n = 0;
   bit mreq_hold = 0;
   logic [319:0] mreq_hold_data = '0;
@@ -277,6 +282,8 @@ module cni_rx_tb;
   int retry_gap = 0;
   int replays_at_retry = 0;
   int link_rises = 0;
+  int link_low_start = 0;        // cycle of the last fall of tx_link_ready or core reset release
+  int link_rise_cycle = 0;
   int credits_returned [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int beats_total = 0;
   int deadline = 1 << 30;
@@ -331,7 +338,8 @@ module cni_rx_tb;
     string text;
 
     core_cycle++;
-    full_reset = !core_rst_n && !previous_reset_n;
+    reset_samples = core_rst_n ? 0 : reset_samples + 1;
+    full_reset = reset_samples >= (reset_seen ? 2 : 4);
     if (core_cycle > deadline)
       fail($sformatf("watchdog: %s", deadline_text));
     if ($realtime > time_limit_ns)
@@ -399,6 +407,10 @@ module cni_rx_tb;
     if (tx_link_ready === 1'b1 && !previous_link) begin
       if (!model_enable)
         fail("tx_link_ready rose while the link is disabled");
+      if (core_cycle - link_low_start < 512)
+        fail($sformatf("tx_link_ready rose %0d cycles after its fall or the core reset release, 512 at least",
+                       core_cycle - link_low_start));
+      link_rise_cycle = core_cycle;
       if (reference.pending_messages() != 0 || reference.response_current != -1)
         fail($sformatf("tx_link_ready rose with %0d messages still in the block", reference.pending_messages()));
       if (mreq_valid === 1'b1 || mrsp_valid === 1'b1)
@@ -415,6 +427,7 @@ module cni_rx_tb;
     end else if (tx_link_ready !== 1'b1 && previous_link) begin
       if (!link_fall_allowed && core_rst_n)
         fail("tx_link_ready fell unexpectedly");
+      link_low_start = core_cycle;
       tx.link_fall();
       if (core_rst_n && previous_reset_n) begin
         if (tx.acknowledged != tx.next_new)
@@ -485,6 +498,10 @@ module cni_rx_tb;
 
   bit mreq_ready_next = 0;
   bit mrsp_ready_next = 0;
+
+  // Taken at the release itself, so a release just before a sample still counts from the next edge
+  always @(posedge core_rst_n)
+    link_low_start = core_cycle;
 
   always @(posedge core_clk) begin : ready_drive
     #0.2;
@@ -646,16 +663,9 @@ module cni_rx_tb;
     unguard();
   endtask
 
-  // Close the open messages, drain the mesh ports and let every credit return
-  task automatic drain(string what);
-    logic [31:0] withheld;
+  // Wait until no credit has been returned for 200 cycles
+  task automatic settle_credits();
     int earlier;
-    close_open(what);
-    quiesce({what, ": flits never acknowledged"});
-    guard(8000, {what, ": messages never delivered"});
-    while (reference.pending_messages() != 0 || reference.response_current != -1)
-      @(posedge core_clk);
-    unguard();
     do begin
       earlier = 0;
       foreach (credits_returned[t])
@@ -664,6 +674,18 @@ module cni_rx_tb;
       foreach (credits_returned[t])
         earlier -= credits_returned[t];
     end while (earlier != 0);
+  endtask
+
+  // Close the open messages, drain the mesh ports and let every credit return
+  task automatic drain(string what);
+    logic [31:0] withheld;
+    close_open(what);
+    quiesce({what, ": flits never acknowledged"});
+    guard(8000, {what, ": messages never delivered"});
+    while (reference.pending_messages() != 0 || reference.response_current != -1)
+      @(posedge core_clk);
+    unguard();
+    settle_credits();
     for (int t = 0; t < 8; t++) begin
       read_register(ADDR_CREDIT_WITHHELD + 16'(4 * t), withheld);
       if (tx.credit[t] != model_limit[t] + int'(withheld[8:0]))
@@ -776,6 +798,8 @@ module cni_rx_tb;
     traffic(1, 1, 0, 0, 0);
     send(300, "request and snoop stream");
     gbps = window_gbps();
+    $display("FIGURE steady_start_ns %0.1f", window_start_time);
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
     $display("FIGURE flit_gbps %0.2f", gbps);
     if (gbps < 254.0)
       fail($sformatf("throughput %0.2f Gb/s is below 254", gbps));
@@ -863,7 +887,13 @@ module cni_rx_tb;
     earlier = retries;
     tx.corrupt_kind[KIND_DATA0] = 1;
     tx.corrupt_kind[KIND_REPLAY] = 1;
-    send(300, "bad CRC on the replay start");
+    tx.hold_new = 0;
+    guard(1000, "first retry before a lost replay start");
+    while (retries == earlier)
+      @(posedge core_clk);
+    unguard();
+    cycles(60);
+    expect_register(ADDR_LINK_STATUS, 32'h7, 32'h7, "retry outstanding after a lost replay start");
     guard(3000, "retry after a lost replay start");
     while (retries - earlier < 2)
       @(posedge core_clk);
@@ -925,6 +955,15 @@ module cni_rx_tb;
     if (retries == earlier)
       fail("no retry request after a lane slip");
     expect_error_bits(7'h50, 7'h50, "ERROR[6] and ERROR[4] after a lane slip");
+    clear_errors();
+
+    // one lane stops its words long enough for the others to overflow
+    earlier = retries;
+    lane_mute[3] = 40;
+    send(1500, "recovery from a lane without words");
+    if (retries == earlier)
+      fail("no retry request after a lane overflow");
+    expect_error_bits(7'h08, 7'h08, "ERROR[3] after a lane without words");
     clear_errors();
     drain("crc");
   endtask
@@ -1031,10 +1070,11 @@ module cni_rx_tb;
     send(600, "traffic under a stalled mreq");
     close_open("traffic under a stalled mreq");
     quiesce("traffic under a stalled mreq");
-    cycles(30);
-    if (reference.queued(CLASS_RESPONSE, 0) + reference.queued(CLASS_RESPONSE, 1) > 8)
-      fail($sformatf("%0d responses held behind stalled requests", reference.queued(CLASS_RESPONSE, 0) +
-                     reference.queued(CLASS_RESPONSE, 1)));
+    guard(600, "responses held behind stalled requests");
+    while (reference.queued(CLASS_RESPONSE, 0) + reference.queued(CLASS_RESPONSE, 1) != 0 ||
+           reference.response_current != -1)
+      @(posedge core_clk);
+    unguard();
     mreq_mode = 1;
 
     // 64 open messages, and a header right after each closing data flit
@@ -1123,11 +1163,39 @@ module cni_rx_tb;
     wait_established("link restart after the second core reset");
     send(1500, "traffic after the second core reset");
     link_fall_allowed = 0;
+
+    // scan_mode high: every reset acts from its pin, and traffic runs as before
+    #0.23;
+    scan_mode = 1;
+    retry_allowed = 0;
+    send(1000, "traffic with scan_mode high");
+    retry_allowed = 1;
+    for (int p = 0; p < 4; p++) begin
+      earlier = retries;
+      #(0.31 + 0.13 * p);
+      rx_rst_n[p] = 0;
+      #(9.0 + 2.0 * p);
+      rx_rst_n[p] = 1;
+      send(1200, $sformatf("recovery from lane %0d reset with scan_mode high", p));
+      if (retries == earlier)
+        fail($sformatf("no retry request after the reset of lane %0d with scan_mode high", p));
+    end
+    link_fall_allowed = 1;
+    earlier = link_rises;
+    reset_core(5.9);
+    expect_register(limit_address(2), 64, 32'h1FF, "CREDIT_LIMIT 2 after a core reset with scan_mode high");
+    wait_established("link restart after a core reset with scan_mode high");
+    if (link_rises != earlier + 1)
+      fail("bench: link did not restart after a core reset with scan_mode high");
+    send(1000, "traffic after a core reset with scan_mode high");
+    link_fall_allowed = 0;
+    scan_mode = 0;
     drain("resets");
   endtask
 
   task automatic test_registers();
     logic [31:0] value;
+    int returned [8];
     lane_period = 0.9997;
     lane_skew = '{1, 1, 0, 2};
     traffic(1, 1, 1, 1, 2);
@@ -1252,6 +1320,50 @@ module cni_rx_tb;
     traffic(1, 1, 1, 1, 2);
     send(800, "traffic with the request split at zero");
 
+    // request split rewritten while snoops and responses wait in their own queues
+    drain("before the snoop split");
+    write_expect(limit_address(3), 32, 1, "snoop network 1 limit lowered");
+    traffic(0, 1, 0, 0, 0);
+    tx.network_mask = 2;
+    send(100, "spend withheld snoop credits");
+    tx.network_mask = 3;
+    drain("withheld snoop credits spent");
+    mreq_mode = 0;
+    mrsp_mode = 0;
+    traffic(0, 1, 1, 0, 0);
+    send(60, "snoops and responses behind stalled ports");
+    quiesce("snoops and responses behind stalled ports");
+    write_expect(ADDR_REQ_SPLIT, 0, 1, "request split rewritten with other queues occupied");
+    mreq_mode = 1;
+    mrsp_mode = 1;
+    drain("after the request split");
+
+    // snoop split moved to 96 while requests and responses wait in their own queues
+    mreq_mode = 0;
+    mrsp_mode = 0;
+    traffic(1, 0, 1, 0, 0);
+    send(60, "requests and responses behind stalled ports");
+    quiesce("requests and responses behind stalled ports");
+    write_expect(ADDR_SNP_SPLIT, 96, 1, "snoop split moved with other queues occupied");
+    write_expect(limit_address(2), 96, 1, "snoop network 0 limit up to the new region");
+    mreq_mode = 1;
+    mrsp_mode = 1;
+    drain("after the snoop split");
+
+    // both snoop regions filled to their new sizes
+    mreq_mode = 0;
+    traffic(0, 1, 0, 0, 0);
+    tx.hold_new = 0;
+    guard(3000, "snoop regions filled");
+    while (reference.queued(CLASS_SNOOP, 0) < 96 || reference.queued(CLASS_SNOOP, 1) < 32)
+      @(posedge core_clk);
+    unguard();
+    quiesce("snoop regions filled");
+    write_expect(ADDR_SNP_SPLIT, 64, 0, "snoop split refused with entries queued");
+    mreq_mode = 1;
+    drain("snoop regions filled");
+    write_expect(ADDR_SNP_SPLIT, 97, 0, "snoop split leaving limit 32 above a region of 31");
+
     // status fields at rest
     quiesce("status at rest");
     cycles(20);
@@ -1261,15 +1373,52 @@ module cni_rx_tb;
       fail($sformatf("LINK_STATUS %h at rest, expected up, aligned, E %0d and %0d open", value, tx_ack_sequence,
                      tx.open_messages()));
 
-    // lane map
+    // a data header with 64 messages open is dropped, and its two credits come back at once
+    close_open("before 64 open messages");
+    traffic(0, 0, 0, 1, 0);
+    guard(2000, "64 open messages");
+    while (tx.open_messages() < 64)
+      @(posedge core_clk);
+    unguard();
+    quiesce("64 open messages");
+    guard(3000, "mesh ports drained around 64 open messages");
+    while (reference.pending_messages() != 64)
+      @(posedge core_clk);
+    unguard();
+    settle_credits();
+    returned = credits_returned;
+    tx.overfill_next = 1;
+    tx.hold_new = 0;
+    guard(100, "data header with the tracker full");
+    while (tx.overfill_next)
+      @(posedge core_clk);
+    unguard();
+    quiesce("data header with the tracker full");
+    cycles(50);
+    if (reference.tracker_full_count != 1)
+      fail("bench: no data header sent with the tracker full");
+    for (int t = 0; t < 8; t++)
+      if (credits_returned[t] - returned[t] != ((t == 4 || t == 6) ? 1 : 0))
+        fail($sformatf("%0d credits of type %0d returned for a data header dropped with the tracker full",
+                       credits_returned[t] - returned[t], t));
+    expect_error_bits(7'h02, 7'h02, "ERROR[1] after a data header with the tracker full");
+    read_register(ADDR_LINK_STATUS, value);
+    if (value[22:16] != 64)
+      fail($sformatf("LINK_STATUS shows %0d open messages, expected 64", value[22:16]));
+    clear_errors();
+
+    // lane map, and limits written while the link is down
     write_expect(ADDR_LANE_MAP, 32'h1B, 0, "lane map while enabled");
-    quiesce("before disabling");
+    write_expect(limit_address(3), 20, 1, "snoop network 1 limit lowered before disable");
     link_fall_allowed = 1;
     write_expect(ADDR_LINK_CONTROL, 0, 1, "link disabled");
+    expect_register(ADDR_CREDIT_WITHHELD + 12, 0, 32'h1FF, "nothing withheld while the link is down");
     write_expect(ADDR_LANE_MAP, 32'h1B, 1, "lane map while disabled");
+    write_expect(limit_address(2), 40, 1, "snoop network 0 limit written while the link is down");
     expect_register(ADDR_LINK_STATUS, 0, 32'h1, "link down");
     write_expect(ADDR_LINK_CONTROL, 1, 1, "link enabled");
     retry_allowed = 1;
+    traffic(1, 1, 1, 1, 2);
     wait_established("link start with lanes reversed");
     link_fall_allowed = 0;
     send(1500, "traffic with lanes reversed");
@@ -1278,6 +1427,7 @@ module cni_rx_tb;
 
   task automatic test_disable();
     int rises;
+    int start;
     lane_period = 1.0003;
     lane_skew = '{0, 1, 3, 2};
     traffic(1, 1, 1, 1, 2);
@@ -1285,20 +1435,25 @@ module cni_rx_tb;
     wait_established("link start");
     send(1000, "traffic before disable");
 
-    // headers wait on stalled ports, one data message stops after its first half
+    // headers and a complete data message wait on stalled ports, one data message stops after its first
+    // half and another before it
+    drain("before the stall");
     mreq_mode = 0;
     mrsp_mode = 0;
     traffic(1, 1, 1, 0, 0);
     send(40, "headers for stalled ports");
+    traffic(0, 0, 0, 1, 1);
+    tx.max_open = 1;
+    send(3, "complete data message");
     traffic(0, 0, 0, 1, 0);
-    tx.max_open = tx.open_messages() + 1;
-    send(1, "data header");
+    tx.max_open = 2;
+    send(2, "data headers");
     tx.half_next = 1;
     send(1, "first half");
     tx.max_open = 64;
     quiesce("before disabling");
-    if (tx.open_messages() == 0)
-      fail("bench: no open message at disable");
+    if (tx.open_messages() != 2)
+      fail("bench: two open messages expected at disable");
 
     link_fall_allowed = 1;
     write_expect(ADDR_LINK_CONTROL, 0, 1, "link disabled");
@@ -1307,17 +1462,43 @@ module cni_rx_tb;
     write_expect(ADDR_LANE_MAP, 32'h4E, 1, "lane map while disabled");
     rises = link_rises;
     write_expect(ADDR_LINK_CONTROL, 1, 1, "link enabled");
-    cycles(300);
+
+    // Wait past the minimum low time, so that only the stalled ports keep the link down
+    while (core_cycle - link_low_start < 600)
+      @(posedge core_clk);
     if (link_rises != rises || tx_link_ready)
       fail("tx_link_ready rose before the block drained");
     expect_register(ADDR_LINK_STATUS, 0, 32'h1, "link still down while draining");
     mreq_mode = 1;
     mrsp_mode = 1;
     wait_established("link restart after draining");
-    if (reference.discarded_count == 0)
-      fail("bench: no incomplete message discarded");
+    if (reference.discarded_count != 2)
+      fail($sformatf("bench: %0d incomplete messages discarded, expected 2", reference.discarded_count));
     traffic(1, 1, 1, 1, 2);
     send(2000, "traffic after enable");
+
+    // disable and enable back to back: the rise waits out the minimum low time, and a replay start and
+    // headers of the last link-up period that arrive within a round trip are ignored
+    drain("before a quick disable");
+    rises = link_rises;
+    start = core_cycle;
+    tx.stale_after_fall = 200;
+    write_register(ADDR_LINK_CONTROL, 0);
+    write_register(ADDR_LINK_CONTROL, 1);
+    if (link_low_start < start || tx_link_ready !== 1'b0)
+      fail("tx_link_ready did not fall on a quick disable");
+    guard(1000, "link rise after a quick disable");
+    while (link_rises == rises)
+      @(posedge core_clk);
+    unguard();
+    if (link_rise_cycle - link_low_start > 520)
+      fail($sformatf("tx_link_ready rose %0d cycles after a quick disable of an empty block",
+                     link_rise_cycle - link_low_start));
+    traffic(1, 1, 1, 1, 2);
+    wait_established("link restart after a quick disable");
+    send(1500, "traffic after a quick disable");
+    if (tx.stale_sent != 200)
+      fail("bench: flits of the last link-up period not sent");
     link_fall_allowed = 0;
     drain("disable");
   endtask
