@@ -98,11 +98,12 @@ set_output_delay {*}$outside -min 0 $outputs
 # sampled once the synchronized request is seen. reg_ack and reg_rdata are
 # sampled by the requester only through its own synchronizer. The port
 # delays of zero give the paths a start and an end; the bounds below set
-# their limit.
+# their limit. They name the clock without its tree latency, so that a
+# bound counts from the pin change.
 set inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$outside 0 $inputs
-set_output_delay {*}$outside 0 $outputs
+set_input_delay -clock core_clk 0 $inputs
+set_output_delay -clock core_clk 0 $outputs
 # Asynchronous register port inputs, bounded like the lane crossings
 set_max_delay 600 -ignore_clock_latency -from $inputs
 # Asynchronous register port inputs: no hold check
@@ -115,10 +116,10 @@ set_false_path -hold -to $outputs
 # RESETS
 # Resets assert asynchronously at the synchronizer cells and release through
 # them, so the raw inputs are bounded like the crossings. Each counts from
-# its own domain's clock.
-set_input_delay {*}$outside 0 [get_ports core_rst_n]
+# its own domain's clock, without tree latency.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 foreach lane {0 1 2 3} {
-  set_input_delay {*}[at_mean_arrival rx_clk$lane] 0 [get_ports rx_rst_n$lane]
+  set_input_delay -clock rx_clk$lane 0 [get_ports rx_rst_n$lane]
 }
 set inputs [get_ports {core_rst_n rx_rst_n*}]
 # Raw reset inputs, asynchronous to every clock

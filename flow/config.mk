@@ -92,4 +92,7 @@ export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
+# Repair at global route is left out for the same reason as setup repair
+# after the tree: at this size each move took about a minute.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

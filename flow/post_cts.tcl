@@ -76,7 +76,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_clock_min_period
-repair_timing_helper
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+
+# Hold only. Setup repair after the tree took a minute a move at this size
+# (30 moves in 30 minutes, WNS -73 to -50 ps), so setup is left to the
+# routed database.
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -169,6 +169,17 @@ module mesh_port #(
   assign transfer = data_valid & port_ready;
   assign header_taken = load & (phase == 2'd0);
 
+  // The beat registers load through a clock gate. port_ready arrives late in the cycle, and as the
+  // gate's enable it reaches one cell instead of the load select of every payload flop.
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       data_valid <= 1'b0;
@@ -229,18 +240,16 @@ module mesh_port #(
     assign stage_pop[0] = load & (phase != 2'd0) & ~half_pair;
     assign stage_pop[1] = load & (phase != 2'd0) & half_pair;
 
-    always_ff @(posedge clk) begin
-      if (load) begin
-        if (phase == 2'd0) begin
-          data_kind <= 2'd1;
-          data_last <= ~head_staged;
-          data_meta <= {head_header[127:125], head_header[123:112]};
-          data_payload <= {128'b0, head_header};
-        end else begin
-          data_kind <= (phase == 2'd1) ? 2'd2 : 2'd3;
-          data_last <= (phase == 2'd2);
-          data_payload <= half_pair ? stage_data[511:256] : stage_data[255:0];
-        end
+    always_ff @(posedge port_clk) begin
+      if (phase == 2'd0) begin
+        data_kind <= 2'd1;
+        data_last <= ~head_staged;
+        data_meta <= {head_header[127:125], head_header[123:112]};
+        data_payload <= {128'b0, head_header};
+      end else begin
+        data_kind <= (phase == 2'd1) ? 2'd2 : 2'd3;
+        data_last <= (phase == 2'd2);
+        data_payload <= half_pair ? stage_data[511:256] : stage_data[255:0];
       end
     end
   end else begin : g_request
@@ -251,10 +260,8 @@ module mesh_port #(
     assign data_meta = {data_payload[127:125], data_payload[123:112]};
     assign data_payload[255:128] = '0;
 
-    always_ff @(posedge clk) begin
-      if (load) begin
-        data_payload[127:0] <= head_header;
-      end
+    always_ff @(posedge port_clk) begin
+      data_payload[127:0] <= head_header;
     end
   end
 
