@@ -9,7 +9,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place clock-tree global-route route final handoff ci-place check-constraints check-floorplan early \
+.PHONY: all synth floorplan place clock-tree global-route route final handoff signoff ci-place check-constraints check-floorplan early \
   check-cases layout-image clean-flow
 
 all: place
@@ -37,8 +37,10 @@ place: floorplan
 
 clock-tree: place
 	$(STAMP) $(STAMPS)/clock_tree $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/clock_tree.tcl flow/post_cts.tcl constraints/func.sdc -- \
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	  $(STAMPS)/place flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/clock_tree.tcl flow/post_cts.tcl \
+	  flow/scan_restitch.tcl flow/cts_repair.tcl constraints/func.sdc -- \
+	  sh -c '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts && \
+	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair'
 
 global-route: clock-tree
 	$(STAMP) $(STAMPS)/global_route $(RESULTS)/5_1_grt.odb \
@@ -65,6 +67,18 @@ handoff: final
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/cni_rx.lef \
 	  $(RESULTS)/cni_rx_slow.lib $(RESULTS)/cni_rx_fast.lib constraints/func.sdc constraints/shift.sdc $(HANDOFF)
+
+# SIGN-OFF
+# The flow to GDS, signoff in both modes at both corners, and our own
+# checks of the targets that signoff does not measure. Every check runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_OUT = build/signoff/cni_rx
+signoff: final
+	status=0; \
+	signoff run signoff/cni_rx.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) scan-shift x-sim latency || status=1; \
+	exit $$status
 
 # CHECKS
 ci-place: place check-constraints check-floorplan early
@@ -106,3 +120,4 @@ ci:
 
 # OWN CHECKS
 include scripts/sim.mk
+include scripts/targets.mk

@@ -1,7 +1,8 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the nearest leaf net of the ungated register
-# tree of its clock. A leaf is a tree buffer's output that drives flops,
-# and whose path back to the clock port passes no clock gate.
+# Each SRAM gets a clock buffer of its own beside its clock pins, driven
+# from the input net of the nearest leaf buffer of the ungated register
+# tree. The SRAM then sees the leaf level's latency. Hung directly on a leaf
+# net 40 um away, eight SRAM pins on one leaf arrived 220 ps after its flops.
 set block [ord::get_db_block]
 
 proc tree_root {net} {
@@ -21,7 +22,7 @@ proc tree_root {net} {
   }
 }
 
-set leaves {}
+set leaf_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -32,60 +33,74 @@ foreach net [$block getNets] {
   }
   set flops 0
   foreach iterm [$net getITerms] {
-    if {[string match {*DFF*} [[[$iterm getInst] getMaster] getName]]
-        || [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       incr flops
     }
   }
   set root [tree_root $net]
   if {$flops > 0 && $root ne ""} {
-    lappend leaves [list $net $root [[$driver getInst] getLocation]]
+    lappend leaf_drivers [list [$driver getInst] $root]
   }
 }
 
+array set macro_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set box [$iterm getBBox]
+  lappend macro_pins($inst_name) [list $pin_name $root_name]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach inst_name [lsort [array names macro_pins]] {
+  set macro [$block findInst $inst_name]
+  lassign [lindex $macro_pins($inst_name) 0] pin_name root_name
+  set box [[$macro findITerm $pin_name] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf net root location
+  foreach leaf $leaf_drivers {
+    lassign $leaf driver root
     if {$root ne $root_name} {
       continue
     }
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 941 "No leaf of the $root_name tree found for $inst_name/$pin_name."
+    utl::error FLW 941 "No leaf of the $root_name tree found for $inst_name."
   }
-  $iterm connect $best
-  utl::info FLW 942 "$inst_name/$pin_name joins [$best getName], [expr {$best_distance / 1000.0}] um from its driver."
+  set source [[$best findITerm A] getNet]
+  set name "sram_clock_[string map {/ _ . _ [ _ ] _} $inst_name]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set halo [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+  set outline [$macro getBBox]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set x [expr {max([$outline xMin] - $halo, [[$block getCoreArea] xMin])}]
+  } else {
+    set x [expr {min([$outline xMax] + $halo, [[$block getCoreArea] xMax] - $halo)}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $macro_pins($inst_name) {
+    [$macro findITerm [lindex $pin 0]] connect $net
+  }
+  utl::info FLW 942 "$inst_name clock buffer fed from the input of [$best getName], [expr {$best_distance / 1000.0}] um away."
 }
+global_connect
 
-# TIMING REPAIR
-# Port budgets follow the mean clock arrival of the built tree, so the
-# constraints are read again before repair.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
-report_clock_min_period
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay max -fields {slew cap fanout}
+# SCAN CHAINS
+# Restitching removes the buffers of the old links, so the new links get
+# slew and length repair.
+source $::env(FLOW_DIR)/scan_restitch.tcl
 
-# Hold only. Setup repair after the tree took a minute a move at this size
-# (30 moves in 30 minutes, WNS -73 to -50 ps), so setup is left to the
-# routed database.
-repair_timing_helper -hold
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The timing repair follows in a session of its own (flow/cts_repair.tcl):
+# after the edits above, repair_design in this session stopped on a pin of
+# a removed link buffer (ORD-2018).
