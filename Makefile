@@ -100,6 +100,10 @@ check-cases: place
 layout-image: place
 	$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 
+layout-image-final: final
+	$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image_final \
+	  LAYOUT_STAGE=6_final
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -116,7 +120,7 @@ function:
 # The function checks and the flow share the machine: six and eight threads.
 ci:
 	$(MAKE) -j2 --output-sync=target function ci-place
-	$(MAKE) check-cases
+	$(MAKE) check-cases x-sim x-sim-case latency latency-case
 
 # OWN CHECKS
 include scripts/sim.mk

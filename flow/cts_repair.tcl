@@ -11,12 +11,23 @@ estimate_parasitics -placement
 report_clock_min_period
 
 # REPAIR
-# Setup repair is bounded: at this size each pass over the failing
-# endpoints takes about fifteen seconds, and the first forty passes gain
-# most of it.
+# Setup is left to the routed database: after the tree it took 25 minutes
+# (-81.5 to -2.9 ps). Hold repair is capped in buffers, because past about
+# 2,100 buffers it added more for twenty minutes without changing the hold
+# TNS (-3.0 ns, worst -78 ps at a scan input). The cap stops it with
+# RSZ-0060, which is caught so that the buffers inserted so far are kept.
+#
+# scan_en and scan_mode reach every flop and clock gate. Held constant by
+# the functional constraints, they are hidden from repair, and scan_en went
+# to global routing as one net of 17,575 pins. Their case analysis is
+# lifted for the repair, so that both get a buffer tree and shift paths get
+# hold buffers too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_helper
-repair_timing_helper -setup -max_iterations 40
-repair_timing_helper -hold
+if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
+  utl::warn FLW 960 "Hold repair stopped: $message"
+}
+read_sdc $::env(FLOW_SDC_FILE)
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

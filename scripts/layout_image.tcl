@@ -1,8 +1,9 @@
-# Picture of the placed layout: cells, macros, regions and pins, without the
-# power grid.
+# Picture of a stage's layout (LAYOUT_STAGE, placement by default): cells,
+# macros, regions, pins and wires, without the power grid.
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
-set ::layout_image $::env(PROJECT_DIR)/build/flow/cni_rx_placed.png
+set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "3_3_place_gp"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::layout_image $::env(WORK_HOME)/cni_rx_$stage.png
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
