@@ -615,6 +615,28 @@ domain's tree has at most 80 ps of skew and 350 ps of insertion. Port registers 
 capture flops get a short local branch, because lane inputs are timed at the pin (40 ps minimum input
 delay) and a long branch would cost hold buffers.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built by ``clock_tree_synthesis`` from our hooks, in three steps.
+
+- Before the build (``flow/clock_tree.tcl``) the clock wire estimate is set to M5, where the tree is
+  routed, and the SRAM clock pins leave ``core_clk`` so that the builder does not give them a tree of
+  their own, which clocked them well ahead of the registers.
+- After the build (``flow/post_cts.tcl``) each SRAM gets an LVT clock buffer beside its clock pins, fed
+  from the input net of the nearest leaf buffer of the ungated register tree, and the scan chains are
+  stitched again ordered by clock leaf (``flow/scan_restitch.tcl``), with the same flops in each chain.
+- A step of its own (``flow/cts_repair.tcl``) reads the constraints with the tree built and repairs
+  slew, capacitance and hold at both corners.
+
+Tree buffers are LVT BUFx12, BUFx8 and BUFx4. The builder treats each clock gate as a macro sink and
+builds a second tree under it, so gated registers sit two to three levels deeper than free-running
+ones. On the first tree this gave 191.6 to 461.9 ps of latency at SS on ``core_clk`` and 88.6 to
+210.0 ps on each lane clock (run cts-1), against the limits of 80 ps of skew and 350 ps of insertion.
+Cluster sizes, buffer distance and level balancing moved these figures by less than 20 ps. Balancing
+the gated branches needs a tree of our own above the clock gates (their enables have slack), which is
+open work.
+
 The clocks are asynchronous to one another. Every crossing keeps a bound
 (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``), and no clock group removes it.
 
@@ -692,6 +714,11 @@ chain needs a lockup latch.
      - ``core_clk``
      - Core flops, split by placement into four balanced chains
      - about 3,800 each
+
+Chains are first stitched by position after global placement, and stitched again after the clock tree,
+ordered by clock leaf, so that only the links between leaves can need hold buffers (run cts-2: scan
+inputs missing hold fell from 4,675 to 338). ``scan_en`` and ``scan_mode`` get their buffer trees in the
+repair step after the tree, with their case analysis lifted.
 
 In ``shift`` all five clocks run at 4.0 ns with ``scan_en`` and ``scan_mode`` high, and ``scan_en`` opens
 every clock gate. The longest chain shifts in about 15 us. No chain ends on the first stage of a
@@ -880,7 +907,7 @@ Paths to watch:
 Placed timing
 ~~~~~~~~~~~~~
 
-The global placement run of 08:44 was timed at the slow corner with scan flops, clock gates, 5% OCV and
+Run place-3 was timed at the slow corner with scan flops, clock gates, 5% OCV and
 the clock uncertainty. The target of WNS no worse than -47 ps is met at placement.
 
 .. list-table::
@@ -902,8 +929,16 @@ the clock uncertainty. The target of WNS no worse than -47 ps is met at placemen
      - 0
      -
 
-Global route, detailed routing and sign-off timing have not been run yet.
+The first routed run and its sign-off are recorded in runs/ (route-1, signoff-1).
 
 Our own scripts measure what the sign-off command does not: skew and delay of every Gray bus, clock skew
 and insertion per domain, SLVT share, utilization, M7 use, the pin-to-queue latency, and a shift through
 every chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e1aff3b``, in which the mesh port's beat registers load through a clock
+gate. Synthesis at SS gives 56,572 cells and 16,138.0 um2 (macros included). At 52% utilization the core
+is 274.32 x 123.12 um and the die 278.64 x 127.44 um. From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.

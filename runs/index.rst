@@ -1,11 +1,13 @@
 Runs
 ====
 
-Function runs on the RTL are recorded apart: :doc:`function-1` (bench and mutants).
+Function runs on the RTL are recorded apart: :doc:`function-1` (bench and mutants), :doc:`function-2`
+(coverage and survivor tests) and :doc:`function-3` (the frozen RTL).
 
-Every run that decided something, newest last. Slack is on ``core_clk`` at the slow corner with scan flops,
-clock gates, 5% OCV and uncertainty, from the flow's own timing at that stage. Overflow and DRC are blank
-until global and detailed routing run.
+Every run that decided something, newest last. Setup slack is on ``core_clk`` at the slow corner with scan
+flops, clock gates, 5% OCV and uncertainty, from the flow's own timing at that stage (propagated clocks
+from the tree on). Hold is the worst hold slack over both corners. No run has reached detailed routing,
+so no DRC count and no sign-off timing exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +48,40 @@ until global and detailed routing run.
      - not routed
      - 17,893 um2, 53% after placement
      - :doc:`place-3`
+   * - cts-1
+     - clock tree, hold repair stopped
+     - -73.0 after the tree
+     - not read
+     - -44.9 after 100 min of repair
+     - not routed
+     - not routed
+     - not read
+     - :doc:`cts-1`
+   * - cts-2
+     - clock tree and repair in one session
+     - -154.1
+     - -43,128
+     - -20.4
+     - not routed
+     - not routed
+     - 2,500 hold buffers
+     - :doc:`cts-2`
+   * - cts-3
+     - clock tree, repair step capped
+     - -81.5
+     - -7,098
+     - -105.3
+     - not routed
+     - not routed
+     - 1,302 hold buffers, +1.4%
+     - :doc:`cts-3`
+   * - route-1
+     - global routing, stopped with overflow
+     - not read
+     - not read
+     - not read
+     - 3 GCells (1 to 4 tracks) after 25 iterations
+     - not routed
+     - as cts-3
+     - :doc:`route-1`
+

@@ -7,64 +7,107 @@ are aligned, descrambled and CRC-checked into 256-bit flits at one flit per `cor
 256-line buffer in four single-port SRAMs, and messages leave on two 320-bit valid/ready ports to the
 mesh stop. Credits, retry requests and the acknowledgement go back to the link transmit block.
 
-![Placed layout, run place-3](runs/cni_rx_placed.png)
+![Placed layout with the clock tree, run cts-3](runs/cni_rx_cts.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, outcomes) and
 [doc/plan.rst](doc/plan.rst) (sizes, margins, clocking, floorplan). The design review table is
 [doc/design_review.rst](doc/design_review.rst), and every run that decided something is in
 [runs/](runs/index.rst).
 
+**The design is not signed off.** The first full pass stopped in global routing (run route-1): no
+routed database, GDS or full `signoff run` exists yet. The function checks of `signoff run` pass on
+the frozen RTL (run function-3).
+
 ## Targets and results
 
-Figures come from the commit that adds this table and the runs named beside them. Nothing has been
-routed yet, so the design is not signed off.
+Figures come from the runs named beside them, all on the RTL of commit `e1aff3b` unless the run says
+otherwise. Timing figures rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.56 Gb/s | signoff bench, test=workload and test=interleave |
-| Bench runs | all pass | 10 of 10 runs, 17 of 17 items | `signoff run --only bench` |
+| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | function-3, test=workload |
+| Bench runs | all pass | 10 of 10 runs, 17 of 17 items | function-3 |
+| Coverage | 90% of lines and branches | 100% (632 lines, 291 branches) | function-3 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | function-3 |
 | Lane skew tolerated | 4 lane cycles at +/-300 ppm | passes at exactly 4, worst phases | bench test=skew |
-| Lane pin to header queue write | at most 15 core cycles | 11.1 worst case (derived, see plan) | lane-side bench, 7.13 to 8.13 cycles to the link output |
-| Placed WNS on `core_clk` at SS | no worse than -47 ps | -39.9 ps (TNS -743.6 ps) | place-3 |
-| Placed WNS on `rx_clk0..3` | not negative | +136.9 ps or better | place-3 |
-| Utilization at floorplan | 52% | 52.01%, core 275.2 x 123.1 um | place-3, floorplan check |
-| Outline | 2.2:1, long side south | 2.235 | floorplan check |
-| M7 reservation | one third of the tracks | 33.3% | floorplan check |
-| Scan | every flop on a chain of its domain | 17,306 of 17,306 on 8 chains | floorplan check |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | function-1 |
+| Lane pin to header queue write | at most 15 core cycles | 9 to 10 cycles measured (11.1 derived) | `make latency` |
+| Four-state X after reset | no control output unknown | 28 control bits known in 723 cycles | `make x-sim`, synthesized netlist |
+| Scan shift | every chain shifts | 8 chains pass (placed netlist of commit `bffed31`) | `make scan-shift` |
+| Setup after the tree, `core_clk` at SS | no negative slack | -81.5 ps, TNS -7.1 ns | cts-3 |
+| Hold after the tree, both corners | no negative slack | -105.3 ps | cts-3 |
+| Clock skew per domain | at most 80 ps | `core_clk` 270 ps, lanes 121 ps at SS | cts-1 |
+| Clock insertion | at most 350 ps | `core_clk` 462 ps, lanes 210 ps at SS | cts-1 |
+| Gray bus skew at the first flop | at most 120 ps | 48.8 to 59.8 ps at SS (placed, ideal clocks) | `make targets-gray`, placed database of commit `bffed31` |
+| Gray bus delay | at most 600 ps | 112.9 to 152.5 ps at SS (placed) | as above |
+| SLVT share | at most 28% | 0.00% (placed) | `make targets-slvt` |
+| Utilization at floorplan | 52% | 52.0%, core 274.32 x 123.12 um | floorplan of cts-3 |
+| Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die) | floorplan check |
+| M7 reservation | one third of the tracks | 33.3% blocked at floorplan | floorplan check |
+| Global routing | no overflow | 3 GCells after 25 iterations, not converged | route-1 |
+| Setup and hold after routing, both modes and corners | no negative slack | not reached | |
+| Static IR drop | at most 3% a rail | not reached | |
 | Murphi models | no error, under 5 minutes each | both pass (4.2 M and 10.2 M states) | `make model` |
-| Synthesized size | planned 42,000 (estimate) | 56,783 cells with `ELASTIC_DEPTH` = 10 | ORFS synthesis at SS |
-| Setup and hold after routing, both modes, both corners | no negative slack | not run yet | |
-| Clock skew, insertion, Gray-bus skew, IR drop, SLVT share | see the plan | not run yet | |
+| Synthesized size | planned 42,000 (estimate) | 56,572 cells with `ELASTIC_DEPTH` = 10 | RTL freeze |
+
+## RTL freeze
+
+The RTL is frozen at commit `e1aff3b`. Synthesis at SS gives 56,572 cells and 16,138.0 um2, macros
+included. At 52% utilization the core is 274.32 x 123.12 um and the die 278.64 x 127.44 um (2.19:1, long
+side south). From here on an RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## What is closed and what is open
 
-Closed: the specification and review table, both Murphi models, the RTL of every unit at full size,
-the testbench with its reference model (all ten runs pass on the RTL), the constraints of both modes,
-the floorplan, power grid, scan swap and stitching, and placement within 5% of the period.
+Closed: the specification and review table, both Murphi models, the RTL of every unit at full size
+(frozen), the testbench with its reference model, coverage in CI, the constraints of both modes, the
+floorplan, power grid, scan swap and stitching, placement within 5% of the period, the crossings
+(`signoff run --only crossings` passes on the placed database), and our own checks with their failing
+cases: scan shift, X simulation, latency, Gray buses, clock tree, SLVT, utilization and M7 tracks.
 
 Open:
 
-- Clock tree, routing, GDS and a full `signoff run` in both modes have not been run.
-- Mutants pass their bars (26 of 30 and 17 of 20, run function-1), but seven survivors are listed
-  there and still need better tests.
-- `tx_link_ready` has no minimum low time after a fall. The pipeline model shows that a disable and
-  enable within one round trip can take a stale replay start as the new start (plan, "Link restart").
-- The synthesized size is above the architecture's estimate. The plan gives the corrected figures.
+- Routing, GDS and the full `signoff run` in both modes. The first pass stopped in global routing with a
+  small overflow beside the response queue, and `scan_en` was never buffered (route-1). The repair step
+  now lifts the case analysis on `scan_en` and `scan_mode` so that both get a buffer tree; that change
+  has not run yet.
+- Clock skew and insertion: the tree builder puts the 259 clock gates on a tree of their own and builds
+  a second tree under each, so gated registers are two to three levels deeper (cts-1). Balancing them
+  needs a tree of our own above the clock gates.
+- Hold repair after the tree stalls on scan links between clock leaves and is capped at 2% of the
+  instances in buffers (cts-3). Setup repair is left to an ECO step on the routed database, not yet
+  written.
+- The SRAM clock buffers still arrive about 100 ps after their neighbouring flops at FF (cts-2), which
+  costs hold buffers at every SRAM input.
+- Mutant survivors 0, 19, 90, 101 and 104 are reachable by no test at the ports (function-2 gives the
+  reason for each).
+- The Gray bus figures come from the placed database with ideal clocks. Clock, Gray and M7 figures on
+  a routed database, the power figure and IR drop wait for routing.
+- The hand-off views (`make handoff`) have not been built.
+- CI takes about 50 minutes, above the 20-minute aim: timing-driven global placement of 61,000
+  instances takes about 20 minutes and the mutants about 10.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run signoff/cni_rx.toml --only lock,design,bench,mutants`, the flow through global placement
-with the constraint and floorplan checks and `signoff run --early` on the placed database, and
-`make check-cases`, which shows that each check fails on the bad inputs in `tests/cases/`.
+`signoff run signoff/cni_rx.toml --only lock,design,bench,coverage,mutants` beside the flow through global
+placement with the constraint and floorplan checks and `signoff run --early` on the placed database,
+then `make check-cases`, which shows that each check fails on the bad inputs in `tests/cases/`, and the
+four-state X simulation and the lane-to-queue latency measurement with their failing cases.
 
-A full `make ci` takes about an hour on eight threads, above the 20-minute aim: timing-driven global
-placement of 61,000 instances takes about 20 minutes and the mutants about 8.
+`make signoff` builds everything from a clean checkout to GDS (`make final`), runs
+`signoff run signoff/cni_rx.toml` in both modes at both corners, and then our own checks: `make targets`
+(Gray bus skew and delay, clock insertion and skew per domain, SLVT share, utilization, M7 tracks),
+`make scan-shift` (a shift through every chain of the routed netlist), `make x-sim` and `make latency`.
+It takes several hours and runs outside CI. Its misses stand in `signoff/pending`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make model` (Murphi, outside CI, needs
-Debian's `rumur`), `make layout-image`.
+`make handoff` writes the hand-off views into `build/handoff`: GDS, netlist, SPEF, LEF, a Liberty model
+for the slow and the fast corner, and the SDC of both modes. Pin sides are given in doc/interface.rst and
+the order along each side is set by `flow/pins.tcl`.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make clock-tree`, `make global-route`,
+`make route`, `make model` (Murphi, outside CI, needs Debian's `rumur`), `make layout-image` and
+`make layout-image-final`.
 
 Tools this project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator, and rumur for the models.
+Verilator, Icarus Verilog 13, and rumur for the models.
