@@ -320,14 +320,19 @@ for {set lane 0} {$lane < 4} {incr lane} {
     verdict 0 lane_region/$lane "no region"
     continue
   }
-  set pattern [string map [list %d $lane] $::env(LANE_INSTANCE_PATTERN)]
+  # The fence holds the front end's synthesized cells. Buffers that the
+  # resizer adds later take names in the same hierarchy but join no group,
+  # so the members are taken from the region's group.
   set outside 0
   set members 0
   set box [lindex [$region getBoundaries] 0]
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} {
-      continue
+  set group_insts {}
+  foreach group [$block getGroups] {
+    if {[$group getName] eq "lane$lane"} {
+      set group_insts [$group getInsts]
     }
+  }
+  foreach inst $group_insts {
     incr members
     set cbox [$inst getBBox]
     set cx [expr {([$cbox xMin] + [$cbox xMax]) / 2}]
