@@ -83,8 +83,9 @@ Open:
 - The Gray bus figures come from the placed database with ideal clocks. Clock, Gray and M7 figures on
   a routed database, the power figure and IR drop wait for routing.
 - The hand-off views (`make handoff`) have not been built.
-- CI takes about 50 minutes, above the 20-minute aim: timing-driven global placement of 61,000
-  instances takes about 20 minutes and the mutants about 10.
+- CI takes about 45 minutes on a clean clone, above the 20-minute aim: synthesis and timing-driven
+  global placement of 61,000 instances take about 30 minutes, beside the function checks (15 minutes),
+  and the checks after placement about 10.
 
 ## Building and testing
 
