@@ -9,7 +9,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place clock-tree global-route route final handoff signoff ci-place check-constraints check-floorplan early \
+.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route eco final handoff signoff ci-place check-constraints check-floorplan early \
   check-cases layout-image clean-flow
 
 all: place
@@ -35,26 +35,43 @@ place: floorplan
 	  $(STAMPS)/floorplan flow/config.mk#DESIGN flow/config.mk#PLACEMENT flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-clock-tree: place
-	$(STAMP) $(STAMPS)/clock_tree $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/clock_tree.tcl flow/post_cts.tcl \
-	  flow/scan_restitch.tcl flow/cts_repair.tcl constraints/func.sdc -- \
-	  sh -c '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts && \
-	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair'
+resize: place
+	$(STAMP) $(STAMPS)/resize $(RESULTS)/3_place.odb \
+	  $(STAMPS)/place flow/config.mk#DESIGN flow/config.mk#PLACEMENT -- \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-global-route: clock-tree
+clock-tree: resize
+	$(STAMP) $(STAMPS)/clock_tree $(RESULTS)/4_1_cts.odb \
+	  $(STAMPS)/resize flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/clock_tree.tcl flow/post_cts.tcl \
+	  flow/scan_restitch.tcl -- \
+	  $(ORFS) do-4_1_cts
+
+tree-repair: clock-tree
+	$(STAMP) $(STAMPS)/tree_repair $(RESULTS)/4_cts.odb \
+	  $(STAMPS)/clock_tree flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/cts_repair.tcl constraints/func.sdc -- \
+	  $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+
+global-route: tree-repair
 	$(STAMP) $(STAMPS)/global_route $(RESULTS)/5_1_grt.odb \
-	  $(STAMPS)/clock_tree flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
+	  $(STAMPS)/tree_repair flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
 	  $(ORFS) do-5_1_grt
 
 route: global-route
-	$(STAMP) $(STAMPS)/route $(RESULTS)/5_route.odb \
+	$(STAMP) $(STAMPS)/route $(RESULTS)/5_2_route.odb \
 	  $(STAMPS)/global_route flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(ORFS) do-5_2_route
 
-final: route
+# The ECO step writes the filled database that the stock flow's fill step
+# would write.
+eco: route
+	$(STAMP) $(STAMPS)/eco $(RESULTS)/5_route.odb \
+	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ECO flow/eco.tcl constraints/func.sdc -- \
+	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    $(ORFS_RUN) do-5_route do-5_route.sdc'
+
+final: eco
 	$(STAMP) $(STAMPS)/final $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl -- \
+	  $(STAMPS)/eco flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl -- \
 	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # HAND-OFF VIEWS

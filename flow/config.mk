@@ -96,3 +96,8 @@ export SKIP_REPORT_METRICS = 1
 # after the tree: at this size each move took about a minute.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# ECO
+# Setup and hold repair on the routed database, with extracted parasitics.
+export ECO_SETUP_PASSES = 20
+export ECO_HOLD_BUFFER_PERCENT = 1

@@ -10,6 +10,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_clock_min_period
 
+# CLOCK NET RULES
+# The tree builder gives every gated subtree its own double-spacing rule.
+# Those 518 nets are a few microns long, and in the first global route they
+# made most of the overflow beside the response queue, where 128 entry
+# clocks meet. The rule is kept on the trunks of the five clocks only.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  regsub {^(clknet_[0-9_]*(leaf_)?|delaynet_[0-9]+_)} [$net getName] {} root
+  if {![regexp {^(core_clk|rx_clk[0-3])(_|$)} $root]} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+utl::info FLW 961 "Double-spacing rule taken off $released gated clock nets."
+
 # REPAIR
 # Setup is left to the routed database: after the tree it took 25 minutes
 # (-81.5 to -2.9 ps). Hold repair is capped in buffers, because past about
@@ -21,8 +39,12 @@ report_clock_min_period
 # the functional constraints, they are hidden from repair, and scan_en went
 # to global routing as one net of 17,575 pins. Their case analysis is
 # lifted for the repair, so that both get a buffer tree and shift paths get
-# hold buffers too.
+# hold buffers too. Both modes hold them constant at sign-off, so their own
+# paths are left out of the repair. Timed from the ports' budgets, scan_en
+# alone showed 157 ps of hold miss at the scan flops' SE pins. The false
+# path stays in the flow's constraints for the later repair steps.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_en scan_mode}]
 repair_design_helper
 if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
   utl::warn FLW 960 "Hold repair stopped: $message"

@@ -1,0 +1,111 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# EXTRACTION
+# One rule file serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $spef
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# CELLS BEFORE THE ECO
+# Each cell's master and place, to find the nets whose pins change.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# The scan enables stay out of the repair, as in the tree step.
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_en scan_mode}]
+repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES)
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+  utl::warn FLW 970 "Hold repair stopped: $message"
+}
+read_sdc $::env(FLOW_SDC_FILE)
+
+# Unchanged cells stay put, so legalizing moves only new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# A net with a new, resized or moved cell on it loses its wires, so that
+# the detailed router connects it again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 971 "[dict size $touched] nets rerouted after the repair."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "Nets left unrouted after the ECO."
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# SLACK AFTER
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
