@@ -48,7 +48,8 @@ clock-tree: resize
 
 tree-repair: clock-tree
 	$(STAMP) $(STAMPS)/tree_repair $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/clock_tree flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/cts_repair.tcl constraints/func.sdc -- \
+	  $(STAMPS)/clock_tree flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/cts_repair.tcl flow/sram_skew.tcl \
+	  constraints/func.sdc -- \
 	  $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
 
 global-route: tree-repair

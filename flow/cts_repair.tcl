@@ -46,6 +46,13 @@ utl::info FLW 961 "Double-spacing rule taken off $released gated clock nets."
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 repair_design_helper
+read_sdc $::env(FLOW_SDC_FILE)
+
+# SRAM CLOCK SKEW
+# Judged after the electrical repair, which the read paths need first.
+source $::env(FLOW_DIR)/sram_skew.tcl
+
+unset_case_analysis [get_ports {scan_en scan_mode}]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
   utl::warn FLW 960 "Hold repair stopped: $message"
 }

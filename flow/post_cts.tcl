@@ -1,8 +1,11 @@
 # SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own beside its clock pins, driven
-# from the input net of the nearest leaf buffer of the ungated register
-# tree. The SRAM then sees the leaf level's latency. Hung directly on a leaf
-# net 40 um away, eight SRAM pins on one leaf arrived 220 ps after its flops.
+# from the nearest leaf net of the main tree that clocks the clock gates.
+# The registers that write an SRAM sit behind those gates, so the SRAM is
+# clocked about when they are. Each clock pin loads 25 fF. Fed by a BUFx4
+# from the input of an ungated leaf, the SRAMs were clocked 230 ps after
+# their data's registers (hold -105 ps at SS), and hung directly on a leaf
+# net 40 um away, 220 ps.
 set block [ord::get_db_block]
 
 proc tree_root {net} {
@@ -31,14 +34,14 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set flops 0
+  set gates 0
   foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
     }
   }
   set root [tree_root $net]
-  if {$flops > 0 && $root ne ""} {
+  if {$gates > 0 && $root ne ""} {
     lappend leaf_drivers [list [$driver getInst] $root]
   }
 }
@@ -49,7 +52,7 @@ foreach entry $::sram_clock_pins {
   lappend macro_pins($inst_name) [list $pin_name $root_name]
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach inst_name [lsort [array names macro_pins]] {
   set macro [$block findInst $inst_name]
   lassign [lindex $macro_pins($inst_name) 0] pin_name root_name
@@ -73,7 +76,7 @@ foreach inst_name [lsort [array names macro_pins]] {
   if {$best eq ""} {
     utl::error FLW 941 "No leaf of the $root_name tree found for $inst_name."
   }
-  set source [[$best findITerm A] getNet]
+  set source [[$best findITerm Y] getNet]
   set name "sram_clock_[string map {/ _ . _ [ _ ] _} $inst_name]"
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set halo [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
@@ -92,7 +95,7 @@ foreach inst_name [lsort [array names macro_pins]] {
   foreach pin $macro_pins($inst_name) {
     [$macro findITerm [lindex $pin 0]] connect $net
   }
-  utl::info FLW 942 "$inst_name clock buffer fed from the input of [$best getName], [expr {$best_distance / 1000.0}] um away."
+  utl::info FLW 942 "$inst_name clock buffer fed from [$source getName], [expr {$best_distance / 1000.0}] um away."
 }
 global_connect
 
