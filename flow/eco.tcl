@@ -11,8 +11,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 write_spef $spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 
 report_worst_slack -max
@@ -28,12 +28,15 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The scan enables stay out of the repair, as in the tree step.
+# The scan enables stay out of the repair, as in the tree step. Pin swaps
+# and buffer removal are barred: they change a net's pins without a new,
+# moved or resized cell, which the wire removal below would miss.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
-repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES)
-if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap -skip_buffer_removal
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
+    -skip_pin_swap -skip_buffer_removal} message]} {
   utl::warn FLW 970 "Hold repair stopped: $message"
 }
 read_sdc $::env(FLOW_SDC_FILE)
@@ -81,7 +84,7 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 971 "[dict size $touched] nets rerouted after the repair."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental
 
 # DETAILED ROUTE
 set_propagated_clock [all_clocks]
@@ -99,8 +102,8 @@ global_connect
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 write_spef $spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max
 report_worst_slack -min

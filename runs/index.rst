@@ -84,4 +84,21 @@ so no DRC count and no sign-off timing exist yet.
      - not routed
      - as cts-3
      - :doc:`route-1`
-
+   * - route-2
+     - global routing converged; detailed routing stopped in its second pass
+     - -81.3 after the tree
+     - -7,442
+     - -105.3
+     - none after 11 iterations
+     - not finished
+     - 640 scan enable and 1,315 hold buffers
+     - :doc:`route-2`
+   * - cts-4
+     - SRAM clocks moved, repair step
+     - -81.3 after the tree
+     - -7,443
+     - -106.2
+     - see route-3
+     - see route-3
+     - 45 SRAM clock stages, 1,315 hold buffers
+     - :doc:`cts-4`

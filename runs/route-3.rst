@@ -1,0 +1,38 @@
+route-3: routing of the cts-4 database
+======================================
+
+The database of :doc:`cts-4` (trial 2) through global and detailed routing with the settings of
+:doc:`route-2`, flow of commit ``b3c1d9d``, eight threads.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 13/30
+   Total          4170165       1384021           33.19%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 962096 um
+   5_1_grt                         1166           2993 850bcf2fd406df0ce792
+
+No overflow after 13 extra iterations (19.4 minutes with pin access). After five iterations 144 GCells
+overflowed, half of them at x = 160 to 200 um, y = 80 to 120 um, between the data buffer's SRAM pairs.
+
+Timing on the global routes (``estimate_parasitics -global_routing``, a session of its own):
+
+.. code-block:: text
+
+   worst slack max -256.98
+   worst slack min -111.40
+   tns max -52264.90
+   u_data_buffer/g_pair[1].u_high/u_macro/wd_in[98] (fakeram_256x128) 1370.48 1627.46 -256.98 (VIOLATED)
+   u_data_buffer/g_pair[1].u_low/u_macro/ce_in (fakeram_256x128) 1301.27 1508.11 -206.84 (VIOLATED)
+   u_data_buffer/used[27]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1272.26 1446.04 -173.78 (VIOLATED)
+   u_data_buffer/g_pair[0].u_high/u_macro/addr_in[2] (fakeram_256x128)  724.64  613.25 -111.40 (VIOLATED)
+
+Setup reads 176 ps worse than on placement parasitics (-81.3 ps), and every one of the fifteen worst
+setup endpoints is in the data buffer: the SRAM write data, address and chip enable, and its allocation
+vector ``used``. The SRAM inputs come from the data buffer's inputs (``flit_body``, the write slot and
+the pair's write enable) through the write-or-read address multiplexer, with no register between, so each
+is a path from the registers ahead of the data buffer to the SRAM pins in one cycle. The hold misses are
+on the same SRAMs' address and the response queue's write data, where the skew step of :doc:`cts-4` set
+the clock late.
