@@ -14,9 +14,10 @@ The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers
 [doc/design_review.rst](doc/design_review.rst), and every run that decided something is in
 [runs/](runs/index.rst).
 
-**The design is not signed off.** The first full pass stopped in global routing (run route-1): no
-routed database, GDS or full `signoff run` exists yet. The function checks of `signoff run` pass on
-the frozen RTL (run function-3).
+**The design is not signed off.** Run route-3 takes the frozen RTL through global routing with no
+overflow and into detailed routing. On the global routes setup misses by 257 ps, all in the data
+buffer's SRAM inputs, and hold by 111 ps. The function checks of `signoff run` pass on the frozen RTL
+(run function-3).
 
 ## Targets and results
 
@@ -33,8 +34,10 @@ otherwise. Timing figures rest on the typical-only SRAM models and are estimates
 | Lane pin to header queue write | at most 15 core cycles | 9 to 10 cycles measured (11.1 derived) | `make latency` |
 | Four-state X after reset | no control output unknown | 28 control bits known in 723 cycles | `make x-sim`, synthesized netlist |
 | Scan shift | every chain shifts | 8 chains pass (placed netlist of commit `bffed31`) | `make scan-shift` |
-| Setup after the tree, `core_clk` at SS | no negative slack | -81.5 ps, TNS -7.1 ns | cts-3 |
-| Hold after the tree, both corners | no negative slack | -105.3 ps | cts-3 |
+| Setup after the tree, `core_clk` at SS | no negative slack | -81.3 ps, TNS -7.4 ns | cts-4 |
+| Setup on the global routes, SS | no negative slack | -257.0 ps, TNS -52.3 ns | route-3 |
+| Hold after the tree, both corners | no negative slack | -106.2 ps | cts-4 |
+| Hold on the global routes, both corners | no negative slack | -111.4 ps | route-3 |
 | Clock skew per domain | at most 80 ps | `core_clk` 270 ps, lanes 121 ps at SS | cts-1 |
 | Clock insertion | at most 350 ps | `core_clk` 462 ps, lanes 210 ps at SS | cts-1 |
 | Gray bus skew at the first flop | at most 120 ps | 48.8 to 59.8 ps at SS (placed, ideal clocks) | `make targets-gray`, placed database of commit `bffed31` |
@@ -43,7 +46,7 @@ otherwise. Timing figures rest on the typical-only SRAM models and are estimates
 | Utilization at floorplan | 52% | 52.0%, core 274.32 x 123.12 um | floorplan of cts-3 |
 | Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die) | floorplan check |
 | M7 reservation | one third of the tracks | 33.3% blocked at floorplan | floorplan check |
-| Global routing | no overflow | 3 GCells after 25 iterations, not converged | route-1 |
+| Global routing | no overflow | none after 13 iterations | route-3 |
 | Setup and hold after routing, both modes and corners | no negative slack | not reached | |
 | Static IR drop | at most 3% a rail | not reached | |
 | Murphi models | no error, under 5 minutes each | both pass (4.2 M and 10.2 M states) | `make model` |
@@ -60,32 +63,33 @@ its commit.
 
 Closed: the specification and review table, both Murphi models, the RTL of every unit at full size
 (frozen), the testbench with its reference model, coverage in CI, the constraints of both modes, the
-floorplan, power grid, scan swap and stitching, placement within 5% of the period, the crossings
+floorplan, power grid, scan swap and stitching, placement within 5% of the period, global routing with no overflow (route-3), the crossings
 (`signoff run --only crossings` passes on the placed database), and our own checks with their failing
 cases: scan shift, X simulation, latency, Gray buses, clock tree, SLVT, utilization and M7 tracks.
 
 Open:
 
-- Routing, GDS and the full `signoff run` in both modes. The first pass stopped in global routing with a
-  small overflow beside the response queue, and `scan_en` was never buffered (route-1). The repair step
-  now lifts the case analysis on `scan_en` and `scan_mode` so that both get a buffer tree; that change
-  has not run yet.
+- The data buffer's SRAM inputs (write data, address, chip enable) come from its inputs through the
+  write-or-read multiplexers with no register between. On the global routes of route-3 they miss setup
+  by up to 257 ps, and the SRAMs have no clock window: clocked early enough for hold on the short
+  address paths, the long write-data paths miss setup by up to 172 ps (cts-4). A register stage on the
+  data buffer's write side is the fix that these runs call for. It is an RTL change after the freeze,
+  not yet made.
+- Detailed routing, GDS and the full `signoff run` in both modes: see route-3 for how far they got.
 - Clock skew and insertion: the tree builder puts the 259 clock gates on a tree of their own and builds
   a second tree under each, so gated registers are two to three levels deeper (cts-1). Balancing them
   needs a tree of our own above the clock gates.
-- Hold repair after the tree stalls on scan links between clock leaves and is capped at 2% of the
-  instances in buffers (cts-3). Setup repair is left to an ECO step on the routed database, not yet
-  written.
-- The SRAM clock buffers still arrive about 100 ps after their neighbouring flops at FF (cts-2), which
-  costs hold buffers at every SRAM input.
+- Hold repair after the tree is capped at 2% of the instances in buffers and stops there, with the
+  data buffer's SRAM addresses and the response queue's write data still missing by about 100 ps
+  (cts-4). The ECO step on the routed database (`flow/eco.tcl`, `make eco`) is written but has not run.
 - Mutant survivors 0, 19, 90, 101 and 104 are reachable by no test at the ports (function-2 gives the
   reason for each).
 - The Gray bus figures come from the placed database with ideal clocks. Clock, Gray and M7 figures on
   a routed database, the power figure and IR drop wait for routing.
 - The hand-off views (`make handoff`) have not been built.
-- CI takes about 45 minutes on a clean clone, above the 20-minute aim: synthesis and timing-driven
-  global placement of 61,000 instances take about 30 minutes, beside the function checks (15 minutes),
-  and the checks after placement about 10.
+- CI takes about 30 to 45 minutes on a clean clone, above the 20-minute aim: synthesis and
+  timing-driven global placement of 61,000 instances take about 30 minutes, beside the function checks
+  (15 minutes), and the checks after placement about 10.
 
 ## Building and testing
 
@@ -105,8 +109,9 @@ It takes several hours and runs outside CI. Its misses stand in `signoff/pending
 for the slow and the fast corner, and the SDC of both modes. Pin sides are given in doc/interface.rst and
 the order along each side is set by `flow/pins.tcl`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make clock-tree`, `make global-route`,
-`make route`, `make model` (Murphi, outside CI, needs Debian's `rumur`), `make layout-image` and
+Other targets, one for each stage of the flow: `make synth`, `make floorplan`, `make place`,
+`make resize`, `make clock-tree`, `make tree-repair`, `make global-route`, `make route`, `make eco`,
+`make final`, `make model` (Murphi, outside CI, needs Debian's `rumur`), `make layout-image` and
 `make layout-image-final`.
 
 Tools this project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
