@@ -36,3 +36,58 @@ the pair's write enable) through the write-or-read address multiplexer, with no 
 is a path from the registers ahead of the data buffer to the SRAM pins in one cycle. The hold misses are
 on the same SRAMs' address and the response queue's write data, where the skew step of :doc:`cts-4` set
 the clock late.
+
+Detailed routing
+----------------
+
+Eight threads, peak 29.9 GB. Pin access took 10 minutes, then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time (min)
+   * - 0
+     - 40,772
+     - 45.2
+   * - 1
+     - 9,128
+     - 46.2
+   * - 2
+     - 8,318
+     - 37.8
+   * - 3
+     - 900
+     - 18.1
+   * - 4
+     - 262
+     - 3.9
+   * - 5
+     - 124
+     - 1.5
+   * - 6
+     - 104
+     - 1.5
+   * - 7
+     - 74
+     - 1.6
+   * - 8 to 11 (guide tiles)
+     - 72, 19, 4, 4
+     - 10.2
+   * - 12 (stubborn tiles)
+     - 0
+     - 1.8
+
+Detailed routing ended clean after 12 passes and 2 h 48 min (10,731 s with pin access).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 19:34:26, elapsed time = 02:47:49, memory = 24728.52 (MB), peak = 29907.94 (MB)
+
+After pass 2 the violations were end-of-line keep-out (1,551 on M2, 1,112 on M4), spacing (940 on M3)
+and shorts (341 on M2, 350 on M3, 337 on M4). After pass 7 the 74 left were spread over M1 to M5.
+The first three passes took 129 of the minutes, at about 26 GB. ``check_antennas`` on the routed
+database found no net or pin violation (ANT-0002, ANT-0001).

@@ -14,8 +14,8 @@ The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers
 [doc/design_review.rst](doc/design_review.rst), and every run that decided something is in
 [runs/](runs/index.rst).
 
-**The design is not signed off.** Run route-3 takes the frozen RTL through global routing with no
-overflow and into detailed routing. On the global routes setup misses by 257 ps, all in the data
+**The design is not signed off.** Run route-3 takes the frozen RTL through global and detailed
+routing with no overflow and no DRC violation left by the router (2 h 48 min of detailed routing). On the global routes setup misses by 257 ps, all in the data
 buffer's SRAM inputs, and hold by 111 ps. The function checks of `signoff run` pass on the frozen RTL
 (run function-3).
 
@@ -47,6 +47,7 @@ otherwise. Timing figures rest on the typical-only SRAM models and are estimates
 | Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die) | floorplan check |
 | M7 reservation | one third of the tracks | 33.3% blocked at floorplan | floorplan check |
 | Global routing | no overflow | none after 13 iterations | route-3 |
+| Detailed routing | no violation | none after 12 passes; `check_antennas` clean | route-3 |
 | Setup and hold after routing, both modes and corners | no negative slack | not reached | |
 | Static IR drop | at most 3% a rail | not reached | |
 | Murphi models | no error, under 5 minutes each | both pass (4.2 M and 10.2 M states) | `make model` |
@@ -63,7 +64,7 @@ its commit.
 
 Closed: the specification and review table, both Murphi models, the RTL of every unit at full size
 (frozen), the testbench with its reference model, coverage in CI, the constraints of both modes, the
-floorplan, power grid, scan swap and stitching, placement within 5% of the period, global routing with no overflow (route-3), the crossings
+floorplan, power grid, scan swap and stitching, placement within 5% of the period, global and detailed routing with no overflow or router violation (route-3), the crossings
 (`signoff run --only crossings` passes on the placed database), and our own checks with their failing
 cases: scan shift, X simulation, latency, Gray buses, clock tree, SLVT, utilization and M7 tracks.
 
@@ -75,7 +76,8 @@ Open:
   address paths, the long write-data paths miss setup by up to 172 ps (cts-4). A register stage on the
   data buffer's write side is the fix that these runs call for. It is an RTL change after the freeze,
   not yet made.
-- Detailed routing, GDS and the full `signoff run` in both modes: see route-3 for how far they got.
+- GDS and the full `signoff run` in both modes on the routed database of route-3: see that record for
+  how far they got.
 - Clock skew and insertion: the tree builder puts the 259 clock gates on a tree of their own and builds
   a second tree under each, so gated registers are two to three levels deeper (cts-1). Balancing them
   needs a tree of our own above the clock gates.
