@@ -77,7 +77,7 @@ foreach inst_name [lsort [array names macro_pins]] {
     utl::error FLW 941 "No leaf of the $root_name tree found for $inst_name."
   }
   set source [[$best findITerm Y] getNet]
-  set name "sram_clock_[string map {/ _ . _ [ _ ] _} $inst_name]"
+  set name "sram_clock_[string map {/ _ . _ [ _ ] _ \\ {}} $inst_name]"
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set halo [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
   set outline [$macro getBBox]

@@ -6,8 +6,8 @@ Function runs on the RTL are recorded apart: :doc:`function-1` (bench and mutant
 
 Every run that decided something, newest last. Setup slack is on ``core_clk`` at the slow corner with scan
 flops, clock gates, 5% OCV and uncertainty, from the flow's own timing at that stage (propagated clocks
-from the tree on). Hold is the worst hold slack over both corners. No run has reached detailed routing,
-so no DRC count and no sign-off timing exist yet.
+from the tree on). Hold is the worst hold slack over both corners. DRC is the detailed router's own
+count; no sign-off DRC or timing exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,12 @@ so no DRC count and no sign-off timing exist yet.
      - see route-3
      - 45 SRAM clock stages, 1,315 hold buffers
      - :doc:`cts-4`
+   * - route-3
+     - detailed routing clean
+     - -257.0 on the global routes
+     - -52,265
+     - -111.4 on the global routes
+     - none after 13 iterations
+     - 0 after 12 passes
+     - as cts-4
+     - :doc:`route-3`
