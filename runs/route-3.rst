@@ -91,3 +91,28 @@ After pass 2 the violations were end-of-line keep-out (1,551 on M2, 1,112 on M4)
 and shorts (341 on M2, 350 on M3, 337 on M4). After pass 7 the 74 left were spread over M1 to M5.
 The first three passes took 129 of the minutes, at about 26 GB. ``check_antennas`` on the routed
 database found no net or pin violation (ANT-0002, ANT-0001).
+
+Final steps and GDS
+-------------------
+
+Fill cells, the final report and the GDS came from the stock steps (``do-5_3_fillcell`` to ``do-gds``),
+without the ECO step, which has not run yet. The first final report stopped in OpenSTA's SPEF reader:
+
+.. code-block:: text
+
+   [ERROR STA-1670] /work/main/build/flow/results/asap7/cni_rx/base/6_final.spef line 61524, syntax error
+   *61510 sram_clock_u_data_buffer_g_pair\_0\__u_high_u_macro_net
+
+The SRAM clock buffers of ``flow/post_cts.tcl`` were named from the escaped instance names and kept
+their backslashes. The hook now drops them, and ``flow/final_report.tcl`` renames such nets and buffers
+of a database built before (commit ``1c8de01``). The report then ran, and the GDS was written.
+
+The flow's own drop analysis (the platform's source model, not the bump positions that sign-off uses)
+read 7.49% on VDD and 7.15% on VSS:
+
+.. code-block:: text
+
+   Worstcase IR drop: 4.72e-02 V
+   Percentage drop  : 7.49 %
+
+.. image:: cni_rx_routed.png
