@@ -111,3 +111,12 @@ count; no sign-off DRC or timing exists yet.
      - 0 after 12 passes
      - as cts-4
      - :doc:`route-3`
+   * - signoff-1
+     - sign-off run, stopped by the end of the session
+     - -213.2 (func SS, sign-off)
+     - -59,926
+     - -114.7 (sign-off)
+     - as route-3
+     - not reached
+     - as cts-4
+     - :doc:`signoff-1`

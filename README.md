@@ -7,17 +7,18 @@ are aligned, descrambled and CRC-checked into 256-bit flits at one flit per `cor
 256-line buffer in four single-port SRAMs, and messages leave on two 320-bit valid/ready ports to the
 mesh stop. Credits, retry requests and the acknowledgement go back to the link transmit block.
 
-![Placed layout with the clock tree, run cts-3](runs/cni_rx_cts.png)
-
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, outcomes) and
 [doc/plan.rst](doc/plan.rst) (sizes, margins, clocking, floorplan). The design review table is
 [doc/design_review.rst](doc/design_review.rst), and every run that decided something is in
 [runs/](runs/index.rst).
 
 **The design is not signed off.** Run route-3 takes the frozen RTL through global and detailed
-routing with no overflow and no DRC violation left by the router (2 h 48 min of detailed routing). On the global routes setup misses by 257 ps, all in the data
-buffer's SRAM inputs, and hold by 111 ps. The function checks of `signoff run` pass on the frozen RTL
-(run function-3).
+routing with no overflow and no DRC violation left by the router, to GDS. The first `signoff run` on
+it (signoff-1) was stopped by the end of the session: lock, placement, grid, size, design, structure,
+crossings, equivalence and LVS pass, and timing misses setup by 213 ps at SS (the data buffer's SRAM
+inputs) and hold by 115 ps. The function checks pass on the frozen RTL (run function-3).
+
+![Routed layout, run route-3](runs/cni_rx_routed.png)
 
 ## Targets and results
 
@@ -48,8 +49,10 @@ otherwise. Timing figures rest on the typical-only SRAM models and are estimates
 | M7 reservation | one third of the tracks | 33.3% blocked at floorplan | floorplan check |
 | Global routing | no overflow | none after 13 iterations | route-3 |
 | Detailed routing | no violation | none after 12 passes; `check_antennas` clean | route-3 |
-| Setup and hold after routing, both modes and corners | no negative slack | not reached | |
-| Static IR drop | at most 3% a rail | not reached | |
+| Setup after routing, sign-off timing | no negative slack | func SS -213.2 ps (693 endpoints), func FF +153.1, shift SS +337.7 | signoff-1 |
+| Hold after routing, sign-off timing | no negative slack | -114.7 ps at SS, -108.0 ps at FF | signoff-1 |
+| Sign-off checks reported | all pass | lock, placement, grid, size, design, structure, crossings, equiv, lvs pass; the rest not reached | signoff-1 |
+| Static IR drop | at most 3% a rail | sign-off figure not reached; the flow's own model read 7.49% (VDD) | route-3 |
 | Murphi models | no error, under 5 minutes each | both pass (4.2 M and 10.2 M states) | `make model` |
 | Synthesized size | planned 42,000 (estimate) | 56,572 cells with `ELASTIC_DEPTH` = 10 | RTL freeze |
 
@@ -76,8 +79,11 @@ Open:
   address paths, the long write-data paths miss setup by up to 172 ps (cts-4). A register stage on the
   data buffer's write side is the fix that these runs call for. It is an RTL change after the freeze,
   not yet made.
-- GDS and the full `signoff run` in both modes on the routed database of route-3: see that record for
-  how far they got.
+- The whole `signoff run` on route-3's database: bench, coverage, mutants and gate-level simulation of
+  the final netlist, rtl, macros, routing, power, IR drop, DRC, timing checks and goals were not reached
+  (signoff-1). Our target checks on the routed database and the scan shift through its netlist did not
+  run. The build folder of this session holds the routed and final databases (`make final` would now run
+  the ECO step first).
 - Clock skew and insertion: the tree builder puts the 259 clock gates on a tree of their own and builds
   a second tree under each, so gated registers are two to three levels deeper (cts-1). Balancing them
   needs a tree of our own above the clock gates.
