@@ -15,8 +15,8 @@ The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers
 **The design is not signed off.** Run route-3 takes the frozen RTL through global and detailed
 routing with no overflow and no DRC violation left by the router, to GDS. The first `signoff run` on
 it (signoff-1) was stopped by the end of the session: lock, placement, grid, size, design, structure,
-crossings, equivalence and LVS pass, and timing misses setup by 213 ps at SS (the data buffer's SRAM
-inputs) and hold by 115 ps. The function checks pass on the frozen RTL (run function-3).
+crossings, equivalence, LVS, parasitics and corners pass. Timing misses setup by 213 ps at SS (the data
+buffer's SRAM inputs) and hold by 115 ps, and 435 pins break the slew limit. The function checks pass on the frozen RTL (run function-3).
 
 ![Routed layout, run route-3](runs/cni_rx_routed.png)
 
@@ -51,7 +51,7 @@ otherwise. Timing figures rest on the typical-only SRAM models and are estimates
 | Detailed routing | no violation | none after 12 passes; `check_antennas` clean | route-3 |
 | Setup after routing, sign-off timing | no negative slack | func SS -213.2 ps (693 endpoints), func FF +153.1, shift SS +337.7 | signoff-1 |
 | Hold after routing, sign-off timing | no negative slack | -114.7 ps at SS, -108.0 ps at FF | signoff-1 |
-| Sign-off checks reported | all pass | lock, placement, grid, size, design, structure, crossings, equiv, lvs pass; the rest not reached | signoff-1 |
+| Sign-off checks reported | all pass | lock, placement, grid, size, design, structure, crossings, equiv, lvs, parasitics, corners pass; slack and electrical fail; the rest not reached | signoff-1 |
 | Static IR drop | at most 3% a rail | sign-off figure not reached; the flow's own model read 7.49% (VDD) | route-3 |
 | Murphi models | no error, under 5 minutes each | both pass (4.2 M and 10.2 M states) | `make model` |
 | Synthesized size | planned 42,000 (estimate) | 56,572 cells with `ELASTIC_DEPTH` = 10 | RTL freeze |
