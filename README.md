@@ -16,7 +16,8 @@ The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers
 routing with no overflow and no DRC violation left by the router, to GDS. The first `signoff run` on
 it (signoff-1) was stopped by the end of the session: lock, placement, grid, size, design, structure,
 crossings, equivalence, LVS, parasitics and corners pass. Timing misses setup by 213 ps at SS (the data
-buffer's SRAM inputs) and hold by 115 ps, and 435 pins break the slew limit. The function checks pass on the frozen RTL (run function-3).
+buffer's SRAM inputs) and hold by 115 ps, and 435 pins break the slew limit. The function checks pass
+on the frozen RTL (run function-3).
 
 ![Routed layout, run route-3](runs/cni_rx_routed.png)
 
@@ -90,6 +91,11 @@ Open:
 - Hold repair after the tree is capped at 2% of the instances in buffers and stops there, with the
   data buffer's SRAM addresses and the response queue's write data still missing by about 100 ps
   (cts-4). The ECO step on the routed database (`flow/eco.tcl`, `make eco`) is written but has not run.
+- No electrical repair follows the hold repair after the tree: 435 pins break the slew limit at SS and
+  39 the capacitance limit, worst at the data buffer's hold buffers (signoff-1).
+- In shift mode `scan_mode` bypasses the reset synchronizers, and the reset inputs then reach the flops
+  directly: removal misses by 31 ps at the lane reset synchronizers and output setup by 279 ps from
+  `core_rst_n` to `mrsp_valid` (signoff-1). The shift constraints need a bound for these reset paths.
 - Mutant survivors 0, 19, 90, 101 and 104 are reachable by no test at the ports (function-2 gives the
   reason for each).
 - The Gray bus figures come from the placed database with ideal clocks. Clock, Gray and M7 figures on
