@@ -9,7 +9,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route eco final handoff signoff ci-place check-constraints check-floorplan early \
+.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route fill eco final handoff signoff ci-place check-constraints check-floorplan early \
   check-cases layout-image clean-flow
 
 all: place
@@ -62,18 +62,26 @@ route: global-route
 	  $(STAMPS)/global_route flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
 	  $(ORFS) do-5_2_route
 
-# The ECO step writes the filled database that the stock flow's fill step
-# would write.
-eco: route
-	$(STAMP) $(STAMPS)/eco $(RESULTS)/5_route.odb \
-	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ECO flow/eco.tcl flow/sram_names.tcl constraints/func.sdc -- \
-	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    $(ORFS_RUN) do-5_route do-5_route.sdc'
+fill: route
+	$(STAMP) $(STAMPS)/fill $(RESULTS)/5_route.odb \
+	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: eco
+final: fill
 	$(STAMP) $(STAMPS)/final $(RESULTS)/6_final.gds \
-	  $(STAMPS)/eco flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl -- \
+	  $(STAMPS)/fill flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl -- \
 	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# POST-ROUTE REPAIR
+# Kept out of the sign-off chain: its detailed route redoes every signal
+# wire (about three hours here). It starts from the routed database in a
+# variant of its own and ends with that variant's GDS and final report.
+ECO_RESULTS = $(BUILD)/results/asap7/cni_rx/eco
+eco: route
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	$(ORFS_RUN) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=eco do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # HAND-OFF VIEWS
 # The timing models are written one corner a session, since with both
