@@ -76,15 +76,24 @@ final: eco
 	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # HAND-OFF VIEWS
-# The timing models are written one corner a session, since with both
-# loaded the fast model takes the slow corner's clock-to-output.
+# Each timing model is written in a session of its own, with one corner's
+# libraries loaded, from constraints that leave out the inputs' driving cell.
 HANDOFF = build/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_RUN = $(ORFS_RUN) NUM_CORES=4 HANDOFF_DIR=$(CURDIR)/$(HANDOFF) run
 handoff: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/cni_rx.lef \
-	  $(RESULTS)/cni_rx_slow.lib $(RESULTS)/cni_rx_fast.lib constraints/func.sdc constraints/shift.sdc $(HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    HANDOFF_CORNER=$$corner || exit 1; \
+	done
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/cni_rx.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/cni_rx.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/cni_rx.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)
+	tclsh scripts/check_models.tcl $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/cni_rx_$(corner).lib)
 
 # SIGN-OFF
 # The flow to GDS, signoff in both modes at both corners, and our own

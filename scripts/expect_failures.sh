@@ -29,5 +29,26 @@ for case in tests/cases/*.tcl; do
   fi
 done
 
+# Each model case is a folder of Liberty models named cni_rx_CORNER.lib.
+for case in tests/cases/models_*/; do
+  name=$(basename "$case")
+  log=build/flow/cases/$name.log
+  models=()
+  for model in "$case"cni_rx_*.lib; do
+    corner=$(basename "$model" .lib)
+    models+=("${corner#cni_rx_}=$model")
+  done
+  if tclsh scripts/check_models.tcl "${models[@]}" > "$log" 2>&1; then
+    echo "FAIL $name: the check passed on a bad input"
+    failed=$((failed + 1))
+  elif grep -q '^FAIL ' "$log"; then
+    echo "PASS $name: $(grep -m1 '^FAIL ' "$log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: the check stopped without a verdict (see $log)"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

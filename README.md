@@ -10,7 +10,7 @@ mesh stop. Credits, retry requests and the acknowledgement go back to the link t
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, outcomes) and
 [doc/plan.rst](doc/plan.rst) (sizes, margins, clocking, floorplan). The design review table is
 [doc/design_review.rst](doc/design_review.rst), and every run that decided something is in
-[runs/](runs/index.rst).
+[runs/](runs/index.rst). The hand-off views are described in [doc/handoff.rst](doc/handoff.rst).
 
 **The design is not signed off.** Run route-3 takes the frozen RTL through global and detailed
 routing with no overflow and no DRC violation left by the router, to GDS. The whole `signoff run` on
