@@ -62,10 +62,14 @@ route: global-route
 	  $(STAMPS)/global_route flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
 	  $(ORFS) do-5_2_route
 
+# Setup repair on the routed database by SLVT twins, which keep every
+# wire, then the fill cells.
 fill: route
 	$(STAMP) $(STAMPS)/fill $(RESULTS)/5_route.odb \
-	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
-	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ECO flow/vt_swap.tcl flow/sram_names.tcl \
+	  constraints/func.sdc -- \
+	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_vt_swap && \
+	    $(ORFS_RUN) do-5_route do-5_route.sdc'
 
 final: fill
 	$(STAMP) $(STAMPS)/final $(RESULTS)/6_final.gds \

@@ -103,6 +103,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # ECO
-# Setup and hold repair on the routed database, with extracted parasitics.
+# SLVT swap rounds on the routed database (flow/vt_swap.tcl), each over the
+# worst path to every failing endpoint. Cells with less than 10 ps of hold
+# slack at their outputs are left alone.
+export VT_SWAP_ROUNDS = 4
+export VT_SWAP_PATHS = 5000
+export VT_SWAP_HOLD_GUARD = 10
+# Setup and hold repair with new cells and a whole detailed route (make eco).
 export ECO_SETUP_PASSES = 20
 export ECO_HOLD_BUFFER_PERCENT = 1

@@ -1,0 +1,148 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(FLOW_DIR)/sram_names.tcl
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_3_vt_swap.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SWAP TO SLVT
+# Cells on failing setup paths take their SLVT twin. The twins have the
+# same outline and pin shapes, so the routing stands as it is and no cell
+# moves. A cell whose output has less than VT_SWAP_HOLD_GUARD ps of hold
+# slack keeps its flavour, since the swap speeds up its hold paths too.
+set block [ord::get_db_block]
+set hold_guard $::env(VT_SWAP_HOLD_GUARD)
+
+proc pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    lappend shapes [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc slvt_twin {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || [get_lib_cells -quiet */$twin_name] eq ""} {
+    return ""
+  }
+  if {[pin_shapes $master] ne [pin_shapes $twin]} {
+    utl::warn FLW 991 "$twin_name differs from $name in outline or pins, not used."
+    return ""
+  }
+  return $twin
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_slack {inst} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+global_route -start_incremental
+array set twins {}
+set swapped 0
+set guarded 0
+for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max 0 \
+    -group_path_count $::env(VT_SWAP_PATHS) -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set candidates [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      dict set candidates [$inst getName] $inst
+    }
+  }
+  # Hold slacks are read before any swap, since each swap makes the next
+  # query recompute the whole design's required times.
+  set chosen {}
+  dict for {name inst} $candidates {
+    set master_name [[$inst getMaster] getName]
+    if {![info exists twins($master_name)]} {
+      set twins($master_name) [slvt_twin [$inst getMaster]]
+    }
+    if {$twins($master_name) eq "" || [drives_clock $inst]} {
+      continue
+    }
+    if {[hold_slack $inst] < $hold_guard} {
+      incr guarded
+      continue
+    }
+    lappend chosen $inst
+  }
+  foreach inst $chosen {
+    $inst swapMaster $twins([[$inst getMaster] getName])
+  }
+  set round_swaps [llength $chosen]
+  incr swapped $round_swaps
+  utl::info FLW 992 "Round $round: [llength $paths] failing endpoints, $round_swaps cells swapped."
+  report_worst_slack -max
+  if {$round_swaps == 0} {
+    break
+  }
+}
+global_route -end_incremental
+utl::info FLW 993 "$swapped cells swapped to SLVT, $guarded left for their hold slack."
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
