@@ -108,15 +108,18 @@ handoff: final
 	tclsh scripts/check_models.tcl $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/cni_rx_$(corner).lib)
 
 # SIGN-OFF
-# The flow to GDS, signoff in both modes at both corners, and our own
-# checks of the targets that signoff does not measure. Every check runs,
-# and the target fails at the end if any of them failed.
+# The flow to GDS, signoff in both modes at both corners, our own checks
+# of the targets that signoff does not measure, and the hand-off views.
+# Every check runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/cni_rx
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/cni_rx.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/cni_rx.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) scan-shift x-sim latency || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # CHECKS
