@@ -103,12 +103,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # ECO
-# SLVT swap rounds on the routed database (flow/vt_swap.tcl), each over the
-# worst path to every failing endpoint. Cells with less than 10 ps of hold
-# slack at their outputs are left alone.
+# Flavour swap rounds on the routed database (flow/vt_swap.tcl), each over
+# the worst path to every failing endpoint: SLVT for setup where a cell's
+# output keeps 10 ps of hold slack, then RVT for hold where it keeps 30 ps
+# of setup slack.
 export VT_SWAP_ROUNDS = 4
 export VT_SWAP_PATHS = 5000
 export VT_SWAP_HOLD_GUARD = 10
+export VT_SWAP_SETUP_GUARD = 30
 # Setup and hold repair with new cells and a whole detailed route (make eco).
 export ECO_SETUP_PASSES = 20
 export ECO_HOLD_BUFFER_PERCENT = 1

@@ -38,9 +38,9 @@ proc pin_shapes {master} {
   return $shapes
 }
 
-proc slvt_twin {master} {
+proc twin {master suffix} {
   set name [$master getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name]} {
+  if {![regsub {_ASAP7_75t_(L|SL|R)$} $name "_ASAP7_75t_$suffix" twin_name] || $twin_name eq $name} {
     return ""
   }
   set twin [[ord::get_db] findMaster $twin_name]
@@ -64,7 +64,7 @@ proc drives_clock {inst} {
   return 0
 }
 
-proc hold_slack {inst} {
+proc output_slack {inst min_max} {
   set worst 1e6
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -74,7 +74,7 @@ proc hold_slack {inst} {
     if {$pin eq "NULL"} {
       continue
     }
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin slack_$min_max]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
@@ -82,58 +82,85 @@ proc hold_slack {inst} {
   return $worst
 }
 
+proc path_cells {paths} {
+  set cells [dict create]
+  foreach path $paths {
+    # The endpoint's own cell keeps its flavour, and with it its setup and
+    # hold times.
+    foreach point [lrange [get_property $path points] 0 end-1] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![drives_clock $inst]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# Slacks are read before any swap of a round, since each swap makes the
+# next query recompute the whole design's required times.
+proc swap_round {cells suffix check guard} {
+  global twins
+  set chosen {}
+  dict for {name inst} $cells {
+    set key "[[$inst getMaster] getName]/$suffix"
+    if {![info exists twins($key)]} {
+      set twins($key) [twin [$inst getMaster] $suffix]
+    }
+    if {$twins($key) eq "" || [output_slack $inst $check] < $guard} {
+      continue
+    }
+    lappend chosen [list $inst $twins($key)]
+  }
+  foreach pair $chosen {
+    [lindex $pair 0] swapMaster [lindex $pair 1]
+  }
+  return [llength $chosen]
+}
+
 global_route -start_incremental
 array set twins {}
 set swapped 0
-set guarded 0
 for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max 0 \
     -group_path_count $::env(VT_SWAP_PATHS) -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     break
   }
-  set candidates [dict create]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        continue
-      }
-      set inst [$iterm getInst]
-      dict set candidates [$inst getName] $inst
-    }
-  }
-  # Hold slacks are read before any swap, since each swap makes the next
-  # query recompute the whole design's required times.
-  set chosen {}
-  dict for {name inst} $candidates {
-    set master_name [[$inst getMaster] getName]
-    if {![info exists twins($master_name)]} {
-      set twins($master_name) [slvt_twin [$inst getMaster]]
-    }
-    if {$twins($master_name) eq "" || [drives_clock $inst]} {
-      continue
-    }
-    if {[hold_slack $inst] < $hold_guard} {
-      incr guarded
-      continue
-    }
-    lappend chosen $inst
-  }
-  foreach inst $chosen {
-    $inst swapMaster $twins([[$inst getMaster] getName])
-  }
-  set round_swaps [llength $chosen]
-  incr swapped $round_swaps
-  utl::info FLW 992 "Round $round: [llength $paths] failing endpoints, $round_swaps cells swapped."
+  set count [swap_round [path_cells $paths] SL min $hold_guard]
+  incr swapped $count
+  utl::info FLW 992 "Setup round $round: [llength $paths] failing endpoints, $count cells to SLVT."
   report_worst_slack -max
-  if {$round_swaps == 0} {
+  if {$count == 0} {
+    break
+  }
+}
+
+# SWAP TO RVT
+# Cells on failing hold paths take their slower RVT twin where setup
+# keeps VT_SWAP_SETUP_GUARD ps at their outputs.
+set setup_guard $::env(VT_SWAP_SETUP_GUARD)
+set slowed 0
+for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max 0 \
+    -group_path_count $::env(VT_SWAP_PATHS) -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set count [swap_round [path_cells $paths] R max $setup_guard]
+  incr slowed $count
+  utl::info FLW 994 "Hold round $round: [llength $paths] failing endpoints, $count cells to RVT."
+  report_worst_slack -min
+  if {$count == 0} {
     break
   }
 }
 global_route -end_incremental
-utl::info FLW 993 "$swapped cells swapped to SLVT, $guarded left for their hold slack."
+utl::info FLW 993 "$swapped cells swapped to SLVT for setup, $slowed to RVT for hold."
 
 report_worst_slack -max
 report_worst_slack -min
