@@ -114,12 +114,16 @@ handoff: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/cni_rx
 SIGNOFF_ARGS ?=
+# The simulations and the views run beside sign-off, and the targets after
+# it, since they read its extractions.
+OWN_CHECKS_LOG = build/own_checks.log
 signoff: final
 	status=0; \
+	( $(MAKE) scan-shift x-sim latency handoff > $(OWN_CHECKS_LOG) 2>&1 ) & own=$$!; \
 	signoff run signoff/cni_rx.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(OWN_CHECKS_LOG); \
 	$(MAKE) targets || status=1; \
-	$(MAKE) scan-shift x-sim latency || status=1; \
-	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # CHECKS
