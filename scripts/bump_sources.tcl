@@ -1,5 +1,6 @@
-# Writes signoff/power_sources.toml: one feed point per SoC power bump, on
-# the M9 strap of the bump's net that lies nearest to it. Run with
+# Writes signoff/power_sources.toml: the feed points of the SoC's power
+# bumps, one on each M9 strap of the bump's net under its pad, or on the
+# nearest strap where none lies under it. Run with
 #   openroad -exit scripts/bump_sources.tcl  (env ODB, OUT)
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -12,6 +13,10 @@ set dbu [$block getDbUnitsPerMicron]
 set pitch 50.0
 set origin(VDD) {25.0 25.0}
 set origin(VSS) {50.0 50.0}
+
+# A 16 um pad, the usual size at a 35 um bump pitch, lands on every strap
+# of its net within 8 um of its centre.
+set pad 16.0
 
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
@@ -37,18 +42,27 @@ foreach net_name {VDD VSS} {
     for {set by $y0} {$by < $height} {set by [expr {$by + $pitch}]} {
       set best {}
       set best_distance 1e12
+      set under {}
       foreach strap $straps {
         lassign $strap xl xh yl yh
         set cx [expr {($xl + $xh) / 2}]
+        set y [expr {min(max($by * $dbu, $yl), $yh)}]
         set distance [expr {abs($cx - $bx * $dbu)}]
+        if {$distance <= $pad / 2 * $dbu} {
+          lappend under [list $cx $y]
+        }
         if {$distance < $best_distance} {
           set best_distance $distance
-          set y [expr {min(max($by * $dbu, $yl), $yh)}]
           set best [list $cx $y]
         }
       }
-      lassign $best cx y
-      lappend points [format {["M9", %.3f, %.3f]} [expr {$cx / double($dbu)}] [expr {$y / double($dbu)}]]
+      if {[llength $under] == 0} {
+        set under [list $best]
+      }
+      foreach point [lsort -unique $under] {
+        lassign $point cx y
+        lappend points [format {["M9", %.3f, %.3f]} [expr {$cx / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
     }
   }
   lappend lines "sources.$net_name = \[[join $points {, }]\]"
