@@ -42,7 +42,7 @@ resize: place
 
 clock-tree: resize
 	$(STAMP) $(STAMPS)/clock_tree $(RESULTS)/4_1_cts.odb \
-	  $(STAMPS)/resize flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/clock_tree.tcl flow/post_cts.tcl \
+	  $(STAMPS)/resize flow/config.mk#DESIGN flow/config.mk#CLOCK\ TREE flow/clock_tree.tcl flow/gate_clones.tcl flow/post_cts.tcl \
 	  flow/scan_restitch.tcl -- \
 	  $(ORFS) do-4_1_cts
 

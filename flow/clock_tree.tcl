@@ -4,6 +4,8 @@
 # wires that are not there.
 set_wire_rc -clock -layer M5
 
+source $::env(FLOW_DIR)/gate_clones.tcl
+
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own and clocks them well
 # ahead of the registers. The SRAM clock pins leave core_clk's net for the

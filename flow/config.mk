@@ -89,6 +89,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Each clock gate is split into copies of at most 24 registers, in the
+# stronger LVT gate (flow/gate_clones.tcl).
+export GATE_CLONE_SINKS = 24
+export GATE_CLONE_CELL = ICGx3_ASAP7_75t_L
 # Setup repair after the tree is bounded in passes, near the 417 that took
 # 25 minutes in run cts-3, since -max_iterations did not bound them.
 export TREE_SETUP_PASSES = 400
