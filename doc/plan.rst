@@ -627,7 +627,9 @@ The tree is built by ``clock_tree_synthesis`` from our hooks, in three steps.
 
 - Before the build (``flow/clock_tree.tcl``) the clock wire estimate is set to M5, where the tree is
   routed, and the SRAM clock pins leave ``core_clk`` so that the builder does not give them a tree of
-  their own, which clocked them well ahead of the registers.
+  their own, which clocked them well ahead of the registers. Each clock gate is split into copies
+  (``flow/gate_clones.tcl``), ICGx3 LVT, each placed at the centre of at most 24 of its registers and
+  sharing the gate's clock, enable and test enable.
 - After the build (``flow/post_cts.tcl``) each SRAM gets an LVT clock buffer beside its clock pins, fed
   from the input net of the nearest leaf buffer of the ungated register tree, and the scan chains are
   stitched again ordered by clock leaf (``flow/scan_restitch.tcl``), with the same flops in each chain.
@@ -638,9 +640,12 @@ Tree buffers are LVT BUFx12, BUFx8 and BUFx4. The builder treats each clock gate
 builds a second tree under it, so gated registers sit two to three levels deeper than free-running
 ones. On the first tree this gave 191.6 to 461.9 ps of latency at SS on ``core_clk`` and 88.6 to
 210.0 ps on each lane clock (run cts-1), against the limits of 80 ps of skew and 350 ps of insertion.
-Cluster sizes, buffer distance and level balancing moved these figures by less than 20 ps. Balancing
-the gated branches needs a tree of our own above the clock gates (their enables have slack), which is
-open work.
+Cluster sizes, buffer distance and level balancing moved these figures by less than 20 ps. With one
+gate for each entry (up to 274 registers over about 100 um) the tree under a gate had three levels,
+and the free registers were delayed to match. The gate copies leave two short levels under each
+copy: on route-6's placement the estimated skew fell from 155.0 to 68.9 ps and the insertion from
+513.9 to 421.1 ps (run cts-5). Insertion is still over the limit, and a tree of our own above the
+gates remains open work.
 
 The clocks are asynchronous to one another. Every crossing keeps a bound
 (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``), and no clock group removes it.
@@ -893,6 +898,10 @@ Closure plan
   are fixed in the RTL while placed WNS is worse than 5% of the period (47 ps).
 - Repair at both corners. Hold is fixed at FF, with room for about five buffers at each SRAM input
   (50 ps of hold at the macro pins).
+- On the routed database, before the fill, cells on failing setup paths take their SLVT twin and cells
+  on failing hold paths their RVT twin (``flow/vt_swap.tcl``). The twins keep outline and pin shapes,
+  so no wire is redone (run eco-2). Misses that need new cells go to the ECO step, which routes every
+  net again.
 - The SRAM clock pins join the register tree after the tree is built, so they are not clocked early on a
   separate macro tree.
 - Figures that rest on the typical-only SRAM models are estimates, derated 10% in sign-off.
