@@ -72,12 +72,23 @@ trials and are not the routed figures.
      - h with BUFx16f first
      - 431.9
      - 108.2
+   * - l
+     - h with register clusters of 30, 60 um
+     - 426.4
+     - 74.5
+   * - m
+     - copies of at most 16 registers, ICGx3 LVT
+     - 423.5
+     - 72.0
 
 The lane clocks stay between 206.9 and 215.9 ps of insertion and 14.4 to 42.8 ps of skew in every
 trial. Trial h is taken into the flow (``flow/gate_clones.tcl``, sourced by the tree script): 259
 gates get 573 copies, each placed at the centre of its registers and sharing the gate's clock, enable
 and test enable. The tree builder still puts two levels under each copy, and three balancing buffers
-ahead of the free registers, so insertion stays 71 ps over the target.
+ahead of the free registers, so insertion stays 71 ps over the target. In trials h, l and m even the
+earliest sink is clocked at about 350 ps: the trunk to the gates is six levels deep, and the copies'
+size or the register clusters move the latest arrival by less than 6 ps. Meeting 350 ps needs a trunk
+of our own with fewer, stronger levels.
 
 Trial h through the tree repair and global routing (same scripts as route-6):
 
