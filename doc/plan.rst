@@ -876,9 +876,10 @@ Power grid
 - The SoC feeds each rail from bumps every 50 um in x and y, the VDD and VSS arrays offset by 25 um in
   both, so that neighbouring bumps of either rail are 35 um apart. The requirements give no bump map,
   and this is a fine-pitch flip-chip array of the kind a 7 nm SoC uses, anchored at the die's lower-left
-  corner. Sign-off takes one feed point per bump, on the nearest M9 strap of its rail
-  (``signoff/power_sources.toml``, written by ``scripts/bump_sources.tcl``). With that anchor the first VSS
-  bump column lies 50 um in from the west edge.
+  corner. A bump's pad is taken as 16 um wide, the usual size at that pitch, and sign-off feeds every
+  M9 strap of its rail under the pad, or the nearest one where none lies under it
+  (``signoff/power_sources.toml``, written by ``scripts/bump_sources.tcl``). With that anchor the first
+  VSS bump column lies 50 um in from the west edge.
 
 The static drop limit is 3% per rail, which sign-off takes of the 0.7 V supply (21 mV). The
 requirements give the SRAMs 5 mW each for the banks and 3 mW for each regfile (38 mW in all, along the
