@@ -886,7 +886,7 @@ requirements give the SRAMs 5 mW each for the banks and 3 mW for each regfile (3
 north row). Sign-off's power figure adds these to the macros' own Liberty power, so that each regfile
 counts 8.86 mW and each bank 8.04 mW (85.3 mW in all, run signoff-2). The strap widths and pitches are
 set from IR runs on the routed database of route-3, at sign-off's macro figures. With one source point
-for each bump, as sign-off has them, our own analysis of this grid gives 3.1% on VDD and 3.5% on VSS,
+for each bump, our own analysis of this grid gives 3.1% on VDD and 3.5% on VSS,
 against 10.5% and 17.5% for the grid of route-3 (estimates, not sign-off figures).
 
 Closure plan
