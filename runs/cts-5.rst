@@ -81,6 +81,40 @@ trials and are not the routed figures.
      - 423.5
      - 72.0
 
+Trials n to q add a trunk of our own on top of trial h (``scripts/clock_study/clock_trunk.tcl``, sourced
+at the end of the tree script): an H-tree of BUFx16f from the port to a grid of taps, each tap taking the
+clock pins in its rectangle, and the tree builder run on the tap nets and the gated nets only
+(``-clk_nets``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Trunk
+     - Insertion (ps)
+     - Skew (ps)
+   * - n
+     - 8 x 2 taps, trees under the gates
+     - 450.9
+     - 174.4
+   * - o
+     - 4 x 2 taps, trees under the gates
+     - 432.2
+     - 130.8
+   * - p
+     - 8 x 2 taps, gates drive their registers directly
+     - 442.7
+     - 165.5
+   * - q
+     - 4 x 2 taps, copies of 16, gates drive their registers directly
+     - 434.2
+     - 140.1
+
+The trunk brings the earliest registers in at 240 to 300 ps, but the builder no longer balances the
+gated branches against the free ones, as its documentation warns for ``-clk_nets``. The five trunk levels
+of trial p cost 162 ps (49 ps on the first 68 um wire), and an ICGx3 driving 23 registers directly slews
+161 ps, far over the 60 ps clock limit. None of these trials is taken.
+
 The lane clocks stay between 206.9 and 215.9 ps of insertion and 14.4 to 42.8 ps of skew in every
 trial. Trial h is taken into the flow (``flow/gate_clones.tcl``, sourced by the tree script): 259
 gates get 573 copies, each placed at the centre of its registers and sharing the gate's clock, enable
