@@ -115,7 +115,7 @@ gated branches against the free ones, as its documentation warns for ``-clk_nets
 of trial p cost 162 ps (49 ps on the first 68 um wire), and an ICGx3 driving 23 registers directly slews
 161 ps, far over the 60 ps clock limit. None of these trials is taken.
 
-The lane clocks stay between 206.9 and 215.9 ps of insertion and 14.4 to 42.8 ps of skew in every
+The lane clocks keep between 171.2 and 227.1 ps of insertion and 14.4 to 42.9 ps of skew in every
 trial. Trial h is taken into the flow (``flow/gate_clones.tcl``, sourced by the tree script): 259
 gates get 573 copies, each placed at the centre of its registers and sharing the gate's clock, enable
 and test enable. The tree builder still puts two levels under each copy, and three balancing buffers
