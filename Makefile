@@ -7,6 +7,8 @@ STAMPS = $(BUILD)/stamps
 STAMP = scripts/stamp.sh
 ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)
+# Detailed routing's thread count, from the ROUTING section of the flow config.
+ROUTE_NUM_CORES := $(shell sed -n 's/^ROUTE_NUM_CORES = //p' flow/config.mk)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
 .PHONY: all synth floorplan place resize clock-tree tree-repair global-route route fill eco final handoff signoff ci-place check-constraints check-floorplan early \
@@ -60,7 +62,7 @@ global-route: tree-repair
 route: global-route
 	$(STAMP) $(STAMPS)/route $(RESULTS)/5_2_route.odb \
 	  $(STAMPS)/global_route flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
-	  $(ORFS) do-5_2_route
+	  $(ORFS) NUM_CORES=$(ROUTE_NUM_CORES) do-5_2_route
 
 # Setup repair on the routed database by SLVT twins, which keep every
 # wire, then the fill cells.

@@ -105,6 +105,10 @@ export SKIP_REPORT_METRICS = 1
 # minute. Setup is repaired after the tree and on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+# Detailed routing runs alone on the machine, so it takes 14 of its 15
+# cores (route-3 took 2 h 48 min on eight). The count is pinned, as the
+# router's result depends on it.
+ROUTE_NUM_CORES = 14
 
 # ECO
 # Flavour swap rounds on the routed database (flow/vt_swap.tcl), each over
