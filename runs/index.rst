@@ -184,3 +184,21 @@ count unless the row says sign-off.
      - not routed
      - 57,088 cells, 16,255.5 um2
      - :doc:`route-6`
+   * - eco-2
+     - flavour swaps on route-3's routed database, no new wire
+     - -150.8 (flow extraction)
+     - -2,300
+     - -83.7
+     - as route-3
+     - as route-3
+     - 2,289 cells to SLVT, 1,721 to RVT
+     - :doc:`eco-2`
+   * - cts-5
+     - tree step trials on route-6's placement; gate copies (trial h) to global routing
+     - -112.0 on the global routes
+     - -1,460
+     - -42.1 on the global routes
+     - none
+     - not routed
+     - core_clk insertion 421.1 ps, skew 68.9 ps (estimate at the tree step)
+     - :doc:`cts-5`
