@@ -122,7 +122,8 @@ proc swap_round {cells suffix check guard} {
   return [llength $chosen]
 }
 
-global_route -start_incremental
+# No global_route -start_incremental around the swaps: its end destroys
+# the detailed wires of every net whose cells changed (run route-7).
 array set twins {}
 set swapped 0
 for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
@@ -159,7 +160,6 @@ for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
     break
   }
 }
-global_route -end_incremental
 utl::info FLW 993 "$swapped cells swapped to SLVT for setup, $slowed to RVT for hold."
 
 report_worst_slack -max
@@ -167,6 +167,10 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
+# Every signal net keeps its wires.
+source $::env(FLOW_DIR)/wire_check.tcl
+check_routed_nets
 
 # FILL
 filler_placement $::env(FILL_CELLS)
