@@ -110,6 +110,42 @@ no wire moved. The setup misses left, on the flow's extraction:
 The response port's output and its gate copies' enables are new at the top of the list: route-6 on the
 global routes had the write registers' residual bits first (the sign-off paths are in :doc:`signoff-3`).
 
+The swapped nets lost their wires
+---------------------------------
+
+The first sign-off run on this database (stopped after 16 minutes) failed ``lvs`` and ``parasitics``:
+
+.. code-block:: text
+
+   FAIL  lvs          5 of 7 items passed, 389 s
+           fail opens: 2158 of 64432 nets open: mrsp_data[252] (output1402/Y on M1 at 248.921 123.894 um does not reach port mrsp_data[252]), ...
+   FAIL  parasitics   0 of 3 items passed, 770 s
+           fail SS: 2158 of 64405 loaded nets have no or partial parasitics (unrouted or open?): alloc, u_tracker/net6785, ...
+
+The fill stage made its swaps between ``global_route -start_incremental`` and ``-end_incremental``, and
+the end of the incremental route destroys the detailed wires of every net whose cells changed. On a copy
+of the routed database, one swap of ``output1402`` to its SLVT twin kept both nets' wires, and
+``-end_incremental`` then removed them:
+
+.. code-block:: text
+
+   before: net6951:1 {mrsp_data[252]:1}
+   after swap: net6951:1 {mrsp_data[252]:1}
+   after end_incremental: net6951:0 {mrsp_data[252]:0}
+
+The trials of :doc:`eco-2` read timing only, on extracted parasitics taken before that point, so they did
+not show it. Fix (commit ``8a891d3``): the swaps run outside incremental routing, and the stage ends with
+``flow/wire_check.tcl``, which stops the flow if any signal net of two or more pins has no detailed wire.
+On the broken fill database it fails with sign-off's count:
+
+.. code-block:: text
+
+   [ERROR FLW-0995] 2158 of 64405 signal nets have no detailed wires: alloc u_tracker/net6785 u_tracker/net6778 u_tracker/net6771 u_tracker/net6770
+
+``make signoff`` was then started again in the same build folder. Its stamps kept synthesis to detailed
+routing, whose inputs had not changed, and rebuilt the fill stage, the final database and everything
+after it.
+
 Layout
 ------
 
