@@ -73,10 +73,17 @@ fill: route
 	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_vt_swap && \
 	    $(ORFS_RUN) do-5_route do-5_route.sdc'
 
+# The routed DEF's short, unextended wire ends are split into paths of
+# their own before streaming, since KLayout's DEF reader joins them and drops
+# the extension of the segment before (route-7).
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 final: fill
 	$(STAMP) $(STAMPS)/final $(RESULTS)/6_final.gds \
-	  $(STAMPS)/fill flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl -- \
-	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  $(STAMPS)/fill flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl \
+	  scripts/def_split_short_ends.py -- \
+	  sh -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	    python3 scripts/def_split_short_ends.py $(RESULTS)/6_final.def $(TECH_LEF) && \
+	    $(ORFS) do-gds'
 
 # POST-ROUTE REPAIR
 # Kept out of the sign-off chain: its detailed route redoes every signal

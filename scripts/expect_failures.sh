@@ -50,5 +50,23 @@ for case in tests/cases/models_*/; do
   fi
 done
 
+# Each DEF split case is rewritten in a copy, since the script works in place.
+for case in tests/cases/def_split_*.def; do
+  name=$(basename "$case" .def)
+  log=build/flow/cases/$name.log
+  cp "$case" "build/flow/cases/$name.def"
+  if python3 scripts/def_split_short_ends.py "build/flow/cases/$name.def" \
+      "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef" > "$log" 2>&1; then
+    echo "FAIL $name: the check passed on a bad input"
+    failed=$((failed + 1))
+  elif grep -q '^FAIL ' "$log"; then
+    echo "PASS $name: $(grep -m1 '^FAIL ' "$log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: the check stopped without a verdict (see $log)"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -27,7 +27,7 @@ import sys
 
 
 def fail(message):
-    print(f"gds_points: {message}")
+    print(f"FAIL gds_points: {message}")
     sys.exit(2)
 
 
@@ -159,7 +159,8 @@ def main():
             uncovered += 1
         state = "covered" if covered else "NOT COVERED"
         print(f"{name} {x:.3f} {y:.3f}: {state} by {', '.join(sorted(cells)) or 'nothing'}")
-    print(f"gds_points: {len(points) - uncovered} of {len(points)} points covered")
+    verdict = "FAIL" if uncovered else "PASS"
+    print(f"{verdict} gds_points: {len(points) - uncovered} of {len(points)} points covered")
     sys.exit(1 if uncovered else 0)
 
 
