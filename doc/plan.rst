@@ -901,8 +901,12 @@ Closure plan
   (50 ps of hold at the macro pins).
 - On the routed database, before the fill, cells on failing setup paths take their SLVT twin and cells
   on failing hold paths their RVT twin (``flow/vt_swap.tcl``). The twins keep outline and pin shapes,
-  so no wire is redone (run eco-2). Misses that need new cells go to the ECO step, which routes every
-  net again.
+  so no wire is redone (run eco-2). The swaps run outside incremental global routing, whose end
+  destroys the wires of every net whose cells changed, and the stage stops if any signal net has lost
+  its wires (run route-7). Misses that need new cells go to the ECO step, which routes every net again.
+- The GDS is streamed from the routed DEF after each short, unextended wire end is split into a path
+  of its own, since KLayout's DEF reader joins such paths and drops the extension of the segment
+  before (run route-7).
 - The SRAM clock pins join the register tree after the tree is built, so they are not clocked early on a
   separate macro tree.
 - Figures that rest on the typical-only SRAM models are estimates, derated 10% in sign-off.
