@@ -68,9 +68,10 @@ route: global-route
 # wire, then the fill cells.
 fill: route
 	$(STAMP) $(STAMPS)/fill $(RESULTS)/5_route.odb \
-	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ECO flow/vt_swap.tcl flow/wire_check.tcl flow/sram_names.tcl \
-	  constraints/func.sdc -- \
-	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_vt_swap && \
+	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ECO flow/vt_extract.tcl flow/vt_swap.tcl \
+	  flow/wire_check.tcl flow/sram_names.tcl constraints/func.sdc -- \
+	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_extract.tcl RUN_LOG_NAME_STEM=5_3_vt_extract && \
+	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_vt_swap && \
 	    $(ORFS_RUN) do-5_route do-5_route.sdc'
 
 # The routed DEF's short, unextended wire ends are split into paths of

@@ -4,12 +4,13 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(FLOW_DIR)/sram_names.tcl
+source $::env(FLOW_DIR)/wire_check.tcl
+set wires_before [wire_signature]
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# PARASITICS
+# From flow/vt_extract.tcl, run in a session of its own: this database is
+# written at the end, and extraction would split its wires.
 set spef $::env(RESULTS_DIR)/5_3_vt_swap.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -168,9 +169,9 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
-# Every signal net keeps its wires.
-source $::env(FLOW_DIR)/wire_check.tcl
+# Every signal net keeps its wires, encoded as they were.
 check_routed_nets
+check_wire_signature $wires_before
 
 # FILL
 filler_placement $::env(FILL_CELLS)

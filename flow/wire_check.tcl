@@ -32,6 +32,38 @@ proc check_routed_nets {} {
   utl::info FLW 997 "All $checked signal nets with two or more pins keep their detailed wires."
 }
 
+# WIRE ENCODING
+# The shape count and encoded length of every signal net's wire. An edit that keeps
+# the wires, such as a flavour swap, must leave both as they were; OpenRCX's
+# extraction splits wires and changes the count (run route-7).
+proc wire_signature {} {
+  set signature [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set signature [$net getName] [list [$wire count] [$wire length]]
+    }
+  }
+  return $signature
+}
+
+proc check_wire_signature {before} {
+  set after [wire_signature]
+  set changed {}
+  dict for {name value} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $value} {
+      lappend changed $name
+    }
+  }
+  if {[dict size $before] == 0} {
+    utl::error FLW 998 "No routed net recorded before the edit: nothing to compare."
+  }
+  if {[llength $changed] > 0} {
+    utl::error FLW 999 "[llength $changed] of [dict size $before] routed nets changed their wires: [lrange $changed 0 4]"
+  }
+  utl::info FLW 989 "All [dict size $before] routed nets keep their wires as they were."
+}
+
 if {[info exists ::env(ODB)]} {
   read_db $::env(ODB)
   check_routed_nets
