@@ -12,61 +12,60 @@ The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers
 [doc/design_review.rst](doc/design_review.rst), and every run that decided something is in
 [runs/](runs/index.rst). The hand-off views are described in [doc/handoff.rst](doc/handoff.rst).
 
-**The design is not signed off.** Run route-3 takes the frozen RTL through global and detailed
-routing with no overflow and no DRC violation left by the router, to GDS. The whole `signoff run` on
-it (signoff-2) passes 22 checks. It fails setup by 213 ps at SS and hold by 115 ps, 435 pins break the
-slew limit, the static drop reads 11.0% and 17.6% against 3%, and the gate-level simulation, the RTL
-proof, one clock leaf's slew and the record fail. The gate-level failures came from the bench and
-pass on route-3's netlists with its fix. The RTL proof failed on registers that synthesis merged or
-widened, and passes on a netlist of the fixed synthesis. The setup misses led to the first RTL change
-after the freeze (the data buffer's write side), which passes the function checks (function-4). On a
-denser supply grid that change reaches global routing with no overflow and -126.0 ps of setup on the
-global routes, against -257.0 ps for route-3 (route-5). It has not been routed in detail.
+**The design is not signed off.** One `make signoff` from an empty build folder (run route-7, commit
+`80ce7c1`) took the current RTL through synthesis, the clock tree with clock gate copies, global and
+detailed routing (no overflow, no router violation, 2 h 8 min on 14 threads), flavour swaps on the routed
+database and GDS. Two faults of the fill stage were found and fixed on the way (lost wires of the swapped
+cells, then router patches dropped by an in-session extraction) and `make signoff` was started again
+from that stage. The whole sign-off run on the second database (signoff-3) passes 20 checks, among them
+the gate-level simulation (20 of 20), the drop (2.84%) and power; setup misses by 59.7 ps at SS on five
+endpoints and hold by 24.8 ps at FF, against 213.2 and 114.7 ps on route-3. It fails `routing`, `drc`
+and `lvs` on the dropped patches and on 15 wire ends that the GDS step drew 6 nm short; both are fixed in
+the flow, and the run on the fixed database is described under "What is closed and what is open".
 
-![Routed layout, run route-3](runs/cni_rx_routed.png)
+![Routed layout, run route-7](runs/cni_rx_routed.png)
 
 ## Targets and results
 
-Figures come from the runs named beside them, all on the frozen RTL of commit `e1aff3b` unless the run
-says otherwise (route-4, route-5 and function-4 are on the data buffer change). Timing figures rest on
-the typical-only SRAM models and are estimates.
+Figures come from the runs named beside them. Runs up to route-3 are on the frozen RTL of commit
+`e1aff3b`; route-4 on, and function-4, are on the data buffer change. Timing figures rest on the
+typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | function-3, test=workload |
-| Bench runs | all pass | 10 of 10 runs, 17 of 17 items | function-4 |
-| Coverage | 90% of lines and branches | 100% (649 lines, 293 branches) | function-4 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | function-4 |
+| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | signoff-3 |
+| Bench runs | all pass | 17 of 17 | signoff-3 |
+| Coverage | 90% of lines and branches | 100% (649 lines, 293 branches) | function-4; 100% in signoff-3 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | function-4, signoff-3 |
 | Lane skew tolerated | 4 lane cycles at +/-300 ppm | passes at exactly 4, worst phases | bench test=skew |
-| Lane pin to header queue write | at most 15 core cycles | 9 to 10 cycles measured (11.1 derived) | `make latency` |
-| Four-state X after reset | no control output unknown | 28 control bits known in 723 cycles (also on the data buffer change) | `make x-sim`, synthesized netlist |
-| Scan shift | every chain shifts | 8 chains, all 17,315 scan flops, pass on the routed netlist | targets-1, `make scan-shift` |
-| Setup after the tree, `core_clk` at SS | no negative slack | -81.3 ps, TNS -7.4 ns | cts-4 |
-| Setup on the global routes, SS | no negative slack | -257.0 ps, TNS -52.3 ns | route-3 |
-| Hold after the tree, both corners | no negative slack | -106.2 ps | cts-4 |
-| Hold on the global routes, both corners | no negative slack | -111.4 ps | route-3 |
-| Clock skew per domain | at most 80 ps | `core_clk` 302.0 ps, lanes 39.5 to 47.7 ps at SS (routed) | targets-1 |
-| Clock insertion | at most 350 ps | `core_clk` 639.6 ps, lanes 200.7 to 209.1 ps at SS (routed) | targets-1 |
-| Gray bus skew at the first flop | at most 120 ps | 72.6 to 91.3 ps at SS, 39.8 to 46.1 ps at FF (routed) | targets-1 |
-| Gray bus delay | at most 600 ps | 123.4 to 168.9 ps at SS, 64.7 to 87.0 ps at FF (routed) | targets-1 |
-| SLVT share | at most 28% | 0.55% (routed) | targets-1 |
-| M7 use by the block | two thirds of the tracks | 36.56% of its two thirds, none in the reserved third (routed) | targets-1 |
+| Lane pin to header queue write | at most 15 core cycles | 9 to 10 cycles measured (11.1 derived) | `make latency`, signoff-3 |
+| Four-state X after reset | no control output unknown | 28 control bits known | `make x-sim`, signoff-3 |
+| Scan shift | every chain shifts | 8 chains pass on the routed netlist | `make scan-shift`, signoff-3 |
+| Setup after the tree, `core_clk` at SS | no negative slack | +5.0 ps | route-7 (as cts-5 trial h) |
+| Hold after the tree, both corners | no negative slack | -21.3 ps (hold repair at its buffer cap) | route-7 |
+| Setup on the global routes, SS | no negative slack | -112.0 ps, TNS -1.46 ns | cts-5, route-7 |
+| Global routing | no overflow | none | route-7 |
+| Detailed routing | no violation | none after 12 passes, 2 h 8 min; `check_antennas` clean | route-7 |
+| Setup after routing, flow extraction | no negative slack | -161.3 ps before the flavour swaps, -64.9 ps after | route-7 |
+| Setup after routing, sign-off timing | no negative slack | func SS -59.7 ps (5 endpoints), TT +43.3, FF +101.0; shift +239.7 at SS | signoff-3 |
+| Hold after routing, sign-off timing | no negative slack | -24.8 ps at FF (53 endpoints); shift -21.2 ps at SS | signoff-3 |
+| Clock skew per domain | at most 80 ps | `core_clk` 122.7 ps at SS, 101.3 ps at FF; lanes 14.9 to 38.7 ps | signoff-3 (`make targets`) |
+| Clock insertion | at most 350 ps | `core_clk` 439.3 ps at SS, 291.5 ps at FF; lanes 197.1 to 210.1 ps | signoff-3 (`make targets`) |
+| Gray bus skew at the first flop | at most 120 ps | 46.8 to 108.5 ps at SS, 24.2 to 72.3 ps at FF (the four write pointer buses, the plan's only Gray buses) | signoff-3 (`make targets`) |
+| Gray bus delay | at most 600 ps | 94.2 to 139.8 ps at SS, 48.3 to 70.7 ps at FF | signoff-3 (`make targets`) |
+| SLVT share | at most 28% | 1.10% (routed, after the flavour swaps) | signoff-3 (`make targets`) |
+| M7 use by the block | two thirds of the tracks | 41.96% of the tracks, none in the reserved third | signoff-3 (`make targets`) |
 | Utilization at floorplan | 52% | 52.0%, core 274.32 x 123.12 um | floorplan of cts-3 |
+| Utilization, routed | none set | 56.67% of the core | signoff-3 |
 | Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die) | floorplan check |
 | M7 reservation | one third of the tracks | 33.3% blocked at floorplan | floorplan check |
-| Global routing | no overflow | none after 13 iterations | route-3 |
-| Detailed routing | no violation | none after 12 passes; `check_antennas` clean | route-3 |
-| Setup after routing, sign-off timing | no negative slack | func SS -213.2 ps (693 endpoints), TT +34.4, FF +126.1; shift clean with the reset constraint | signoff-2 |
-| Hold after routing, sign-off timing | no negative slack | -114.7 ps at SS, -108.0 ps at FF | signoff-2 |
-| Setup after the ECO repair | no negative slack | -60.7 ps at `mreq_valid` (6 endpoints), not routed | eco-1 |
-| Setup on the global routes, data buffer change | no negative slack | -291.4 ps (gated write registers, hold cells on the flit's ID bits); -126.0 ps (route-5); -94.6 ps, TNS -0.88 ns (route-6) | route-4 to route-6 |
-| Sign-off checks | all pass | 22 pass; gatesim, rtl, ir, clocks, record fail; slack, electrical open | signoff-2 |
-| Gate-level simulation | every run passes | 20 of 20 with the fixed bench, route-3's netlists | signoff-2 |
-| RTL proof of the netlist | passes | 7 of 7 on a netlist of the fixed synthesis (frozen RTL) | commit `7ae9d26` |
-| Static IR drop | at most 3% a rail | 11.0% VDD, 17.6% VSS (sign-off); new grid 3.1% and 3.5% (own estimate) | signoff-2, ir-1 |
-| Power on the workload | none set | 113.9 mW at TT, 85.3 mW of it in the macros | signoff-2 |
+| Sign-off checks | all pass | 20 pass; routing, drc, lvs fail (fixed in the flow); rtl, slack, clocks, electrical open | signoff-3 |
+| Gate-level simulation | every run passes | 20 of 20 (synthesized and final netlists) | signoff-3 |
+| RTL proof of the netlist | passes | all but 10 compare points proved; 9 differences in cycle 0 at `reg_rdata[23..31]` | signoff-3 |
+| Static IR drop | at most 3% a rail | 1.99% VDD, 2.84% VSS | signoff-3 |
+| Power on the workload | none set | 117.9 mW at TT, 85.3 mW of it in the macros | signoff-3 |
 | Murphi models | no error, under 5 minutes each | both pass (4.2 M and 10.2 M states) | `make model` |
-| Synthesized size | planned 42,000 (estimate) | 56,572 cells at the freeze, 57,088 now, with `ELASTIC_DEPTH` = 10 | RTL freeze, route-6 |
+| Synthesized size | planned 42,000 (estimate) | 56,572 cells at the freeze, 57,078 now, with `ELASTIC_DEPTH` = 10 | RTL freeze, signoff-3 |
 
 ## RTL freeze
 
@@ -86,51 +85,44 @@ Changes after the freeze:
 
 Closed: the specification and review table, both Murphi models, the RTL of every unit at full size
 (frozen, with one change since), the testbench with its reference model, coverage in CI, the
-constraints of both modes, the floorplan, power grid, scan swap and stitching, placement within 5% of
-the period, global and detailed routing with no overflow or router violation (route-3), one whole
-sign-off run in both modes at the three corners (signoff-2), and our own checks with their failing
-cases: scan shift, X simulation, latency, Gray buses, clock tree, SLVT, utilization and M7 tracks.
+constraints of both modes, the floorplan, power grid and bump sources, scan swap and stitching,
+placement within 5% of the period, the clock tree with gate copies, global and detailed routing with no
+overflow or router violation (route-7), one `make signoff` from an empty build folder to GDS and a whole
+sign-off run in both modes at the three corners (signoff-3, with its record in `runs/signoff.csv`), the
+drop target, the gate-level simulation, the hand-off views with their model check, and our own checks
+with their failing cases: scan shift, X simulation, latency, Gray buses, clock tree, SLVT, utilization,
+M7 tracks, the fill stage's wire checks and the DEF split.
 
 Open (each miss with its figure in `signoff/pending`):
 
-- Setup. The match path (flit register, tracker ID match, slot and residual select) is the critical
-  one, as the requirements expect, and it must stay in one cycle. With the data buffer's write side
-  registered, setup after the tree met (+4.9 ps) until the hold repair put delay cells on the flit's
-  ID bits (-174.8 ps, -291.4 ps on the global routes, route-4). Setup is now repaired again after hold
-  (`flow/cts_repair.tcl`). Run route-5 (this RTL, the new grid and that repair) ends the tree step with
-  setup met (+1.5 ps) and reads -126.0 ps (TNS -1.06 ns) on the global routes with no overflow, against
-  -257.0 ps and -52.3 ns for route-3. Its worst path carries hold cells on the flit's ID bit and a weak
-  last gate on a long wire. Run route-6, the same with the register-keeping synthesis (commit
-  `c80860f`), reads -94.6 ps (TNS -0.88 ns) on the global routes. Its detailed route, the ECO and
-  sign-off are the next work.
-- Hold. The hold repair after the tree stops at its buffer cap, and most hold misses come from the skew
-  between the gated and free-running branches of the tree (cts-1). A balanced tree of our own above
-  the clock gates is the fix for skew, insertion and hold together, and it is the next work.
-- The ECO step. On route-3 its repair took setup from -213 to -61 ps and hold to -64 ps, but its
-  detailed route counted the kept wires against every net and was stopped at 2.2 million violations
-  (eco-1). It now writes the repaired database and routes every net again, about three hours. That
-  form has not run.
-- Electrical: 435 slew and 39 capacitance misses at SS after the tree's hold repair (signoff-2). The ECO
-  step repairs them first (255 slew misses found and fixed in eco-1, not routed).
-- Static drop: with the new grid our own analysis gives 3.1% and 3.5% (ir-1), still above 3%, because
-  the SoC's bumps are points 50 um apart on each rail and sign-off counts 85.3 mW for the macros, their
-  Liberty power plus the requirements' 38 mW. The grid has not been routed or checked by sign-off.
-  `signoff/power_sources.toml` is written from the new grid's floorplan (route-5).
-- Clock slew at TT on one leaf of the class steering's gated header clock (85.2 ps against 60).
-- The record: no whole run with `--record` yet, so `runs/signoff.csv` has no row.
-- The RTL proof and the gate-level simulation of the current RTL's routed netlist wait for its route.
-  The bench fix passes on route-3's netlists, the synthesis fix on a synthesized netlist of the frozen
-  RTL.
+- The run on the fixed fill and GDS steps. After signoff-3, the fill stage extracts in a session of its
+  own (the in-session extraction dropped the router's patches: 39,013 router markers and 20,160 DRC
+  markers in signoff-3) and the final stage splits the DEF's short wire ends before streaming (15
+  `gds/wires` points). `make signoff` restarted from the fill stage on commit `2a1927e`; see
+  signoff-4 in `runs/` for what it reached.
+- Setup: -59.7 ps at SS on the output `mrsp_data[175]` (a weak inverter on a 29.5 fF wire) and on four
+  enables of the response port's gate copies from `mrsp_ready`. The flavour swaps left these; they need
+  larger or new cells, and so an ECO with a detailed route.
+- Hold: -24.8 ps at FF on 53 endpoints of the response port's payload, and -21.2 ps in shift mode from
+  `reg_req` to its synchronizer. Same remedy.
+- Electrical: 452 slew and 25 capacitance misses at SS, at the response port's payload and the data
+  buffer's hold buffers; no electrical repair runs on the routed database.
+- Clocks: port skew 58.5 ps against 47.05 ps on five response port registers, and a clock slew of
+  250 ps at TT on 29 of its pins (signoff-3, on the database with the dropped patches).
+- `core_clk` skew 122.7 ps and insertion 439.3 ps at SS (targets 80 and 350). The gate copies took them
+  from 302.0 and 639.6 ps (route-3); the trunk of six levels to the gates sets the insertion, and a trunk
+  of our own is the next step (cts-5 tried four forms, none taken).
+- The RTL proof: every output, register, clock, reset and macro input is proved but for 10 compare
+  points; its random run finds 9 differences at `reg_rdata[23]` to `[31]` in cycle 0, before any edge.
+- The ECO step (`make eco`) has not run in its current form. It also extracts in the session that
+  writes its database, which is the fault found in the fill stage and may be why eco-1's detailed
+  route counted 2.2 million violations.
 - Mutant survivors 0, 19, 90, 101 and 104 are reachable by no test at the ports (function-2 gives the
   reason for each).
-- Clock skew and insertion of `core_clk` on the routed route-3: 302.0 and 639.6 ps at SS (targets-1).
-  The lane clocks, the Gray buses, SLVT and M7 pass there.
-- The hand-off views (`make handoff`) have not been built.
 - CI took 36 minutes on a clean clone of commit `545f2f4` (`.ci/run`, 2,147 s), above the 20-minute
   aim: synthesis and timing-driven global placement take about 25 minutes, beside the function checks.
-- `make signoff` from a clean checkout has not run end to end. With the ECO step's whole detailed route
-  it would take about ten hours on this machine (two detailed routes of about three hours each, the
-  repair and sign-off), more than a session, so the ECO step needs a cheaper form first.
+- The macros: sign-off counts 85.3 mW for the ten SRAMs, their Liberty power plus the limits file's
+  5.0 and 3.0 mW a macro, where the requirements assumed 38 mW for all ten.
 
 ## Building and testing
 
@@ -141,19 +133,27 @@ then `make check-cases`, which shows that each check fails on the bad inputs in 
 four-state X simulation and the lane-to-queue latency measurement with their failing cases.
 
 `make signoff` builds everything from a clean checkout to GDS (`make final`), runs
-`signoff run signoff/cni_rx.toml` in both modes at both corners, and then our own checks: `make targets`
-(Gray bus skew and delay, clock insertion and skew per domain, SLVT share, utilization, M7 tracks),
-`make scan-shift` (a shift through every chain of the routed netlist), `make x-sim` and `make latency`.
-It takes several hours and runs outside CI. Its misses stand in `signoff/pending`.
+`signoff run signoff/cni_rx.toml` in both modes at the three corners (`SIGNOFF_ARGS=--record` writes
+`runs/signoff.csv`), with `make scan-shift` (a shift through every chain of the routed netlist),
+`make x-sim`, `make latency` and `make handoff` beside it, and then `make targets` (Gray bus skew and
+delay, clock insertion and skew per domain, SLVT share, utilization, M7 tracks). On this machine it took
+about five hours in route-7: an hour to global routing on eight threads, 2 h 8 min of detailed routing
+on fourteen (`ROUTE_NUM_CORES`), a few minutes for the flavour swaps and fill, about ten for the final
+report and GDS, and 55 minutes of sign-off. It runs outside CI. Its misses stand in `signoff/pending`.
 
 `make handoff` writes the hand-off views into `build/handoff`: GDS, netlist, SPEF, LEF, a Liberty model
-for the slow and the fast corner, and the SDC of both modes. Pin sides are given in doc/interface.rst and
+for each of the slow, typical and fast corners (each written in a session of its own), and the SDC of
+both modes (doc/handoff.rst). Pin sides are given in doc/interface.rst and
 the order along each side is set by `flow/pins.tcl`.
 
 Other targets, one for each stage of the flow: `make synth`, `make floorplan`, `make place`,
-`make resize`, `make clock-tree`, `make tree-repair`, `make global-route`, `make route`, `make eco`,
-`make final`, `make model` (Murphi, outside CI, needs Debian's `rumur`), `make layout-image` and
+`make resize`, `make clock-tree`, `make tree-repair`, `make global-route`, `make route`, `make fill`
+(flavour swaps and fill cells), `make eco` (a variant, outside the sign-off chain), `make final`,
+`make model` (Murphi, outside CI, needs Debian's `rumur`), `make layout-image` and
 `make layout-image-final`.
+
+`scripts/gds_points.py` checks that the GDS's flat metal covers given points, or the points beyond the
+routed DEF's short wire ends (run by hand in signoff-3, with failing cases in `tests/cases/gds_points_*`).
 
 `scripts/ir_study` holds our own static drop estimate, which sized the supply grid (ir-1). It runs by
 hand on a copy of a routed database, with the environment named at the top of each script, and its
