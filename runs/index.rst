@@ -202,3 +202,21 @@ count unless the row says sign-off.
      - not routed
      - core_clk insertion 421.1 ps, skew 68.9 ps (estimate at the tree step)
      - :doc:`cts-5`
+   * - route-7
+     - one make signoff from an empty build folder, to GDS
+     - -64.9 after the flavour swaps (flow extraction; -161.3 before)
+     - -173
+     - -24.8 after the swaps
+     - none
+     - none after 12 passes (router); see signoff-3
+     - 64,173 placed cells, 56.7% of the core
+     - :doc:`route-7`
+   * - signoff-3
+     - whole sign-off run on route-7
+     - -59.7 (sign-off, func SS, 5 endpoints)
+     - -120
+     - -24.8 at FF
+     - as route-7
+     - 39,013 router and 20,160 DRC markers from the dropped patches
+     - 20 checks pass; drop 2.84%
+     - :doc:`signoff-3`

@@ -144,7 +144,11 @@ On the broken fill database it fails with sign-off's count:
 
 ``make signoff`` was then started again in the same build folder. Its stamps kept synthesis to detailed
 routing, whose inputs had not changed, and rebuilt the fill stage, the final database and everything
-after it.
+after it. That run is :doc:`signoff-3`. It found two more faults of the stages after routing: the
+extraction in the swap stage's own session dropped the router's patches (39,013 router markers), and
+KLayout's DEF reader drew 15 short wire ends 6 nm short in the GDS. Both are fixed in the flow (commits
+``2a1927e`` and ``bb2e0f4``) and ``make signoff`` was started a third time from the fill stage
+(signoff-4).
 
 Layout
 ------
