@@ -214,7 +214,7 @@ count unless the row says sign-off.
    * - signoff-3
      - whole sign-off run on route-7
      - -59.7 (sign-off, func SS, 5 endpoints)
-     - -120
+     - -178 (118.5 inside, 59.7 at the output)
      - -24.8 at FF
      - as route-7
      - 39,013 router and 20,160 DRC markers from the dropped patches
