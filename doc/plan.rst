@@ -906,7 +906,7 @@ Closure plan
   its wires (run route-7). Misses that need new cells go to the ECO step, which routes every net again.
 - The GDS is streamed from the routed DEF after each short, unextended wire end is split into a path
   of its own, since KLayout's DEF reader joins such paths and drops the extension of the segment
-  before (run route-7).
+  before. Such ends came from an extracted database (run signoff-3); the router's own DEF had none.
 - The SRAM clock pins join the register tree after the tree is built, so they are not clocked early on a
   separate macro tree.
 - Figures that rest on the typical-only SRAM models are estimates, derated 10% in sign-off.

@@ -151,6 +151,9 @@ point lies inside the cell's M2 pin in the GDS, so the flat metal is unchanged
 (``scripts/gds_points.py``, 17 of 17 candidate points covered). The final stage now splits such ends
 into paths of their own before streaming (``scripts/def_split_short_ends.py``, commit ``bb2e0f4``);
 read back by KLayout, the split DEF adds exactly those 15 pieces of 6 x 18 nm and removes nothing.
+On the database written without an extraction (the next run), the routed DEF has no such end: the split
+finds none among 797,964 segments (833,565 here) and KLayout warns of no joined path. The 3 nm segments
+were pieces of the wires that OpenRCX had split (below); the split stays in the final stage as a guard.
 
 The lost router patches
 -----------------------
