@@ -114,6 +114,10 @@ Open (each miss with its figure in `signoff/pending`):
   of our own is the next step (cts-5 tried four forms, none taken).
 - The RTL proof: every output, register, clock, reset and macro input is proved but for 10 compare
   points; its random run finds 9 differences at `reg_rdata[23]` to `[31]` in cycle 0, before any edge.
+  Those bits of `access_rdata` are always 0, so synthesis drops their flops and ties the outputs low,
+  while the RTL's flops (`rtl/register_port.sv`, no reset) start at random. Driving those bits as
+  constants in the RTL is the fix; it is an RTL change after the freeze, with signoff-3 as its reason,
+  and needs a whole new run, so it has not been made.
 - The ECO step (`make eco`) has not run in its current form. It also extracts in the session that
   writes its database, which is the fault found in the fill stage and may be why eco-1's detailed
   route counted 2.2 million violations.
