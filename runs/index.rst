@@ -220,3 +220,21 @@ count unless the row says sign-off.
      - 39,013 router and 20,160 DRC markers from the dropped patches
      - 20 checks pass; drop 2.84%
      - :doc:`signoff-3`
+   * - signoff-4
+     - whole sign-off run on route-7 with the fixed fill stage
+     - -59.7 (sign-off, func SS, 5 endpoints)
+     - -178
+     - -24.8 at FF
+     - as route-7
+     - 0 router violations, 0 DRC markers (73 windows), LVS passes
+     - SIGNOFF OPEN, 24 checks pass; drop 2.84%
+     - :doc:`signoff-4`
+   * - eco-3
+     - repair with new cells on signoff-4's database, incremental detailed route stopped at 30% of its first pass
+     - -28.0 (repair's estimate)
+     - -63
+     - +5.1 (repair's estimate)
+     - not read
+     - not finished
+     - 347 new cells, 1,017 nets touched
+     - :doc:`eco-3`

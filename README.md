@@ -15,13 +15,14 @@ The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers
 **The design is not signed off.** One `make signoff` from an empty build folder (run route-7, commit
 `80ce7c1`) took the current RTL through synthesis, the clock tree with clock gate copies, global and
 detailed routing (no overflow, no router violation, 2 h 8 min on 14 threads), flavour swaps on the routed
-database and GDS. Two faults of the fill stage were found and fixed on the way (lost wires of the swapped
-cells, then router patches dropped by an in-session extraction) and `make signoff` was started again
-from that stage. The whole sign-off run on the second database (signoff-3) passes 20 checks, among them
-the gate-level simulation (20 of 20), the drop (2.84%) and power; setup misses by 59.7 ps at SS on five
-endpoints and hold by 24.8 ps at FF, against 213.2 and 114.7 ps on route-3. It fails `routing`, `drc`
-and `lvs` on the dropped patches and on 15 wire ends that the GDS step drew 6 nm short; both are fixed in
-the flow, and the run on the fixed database is described under "What is closed and what is open".
+database and GDS. Two faults of the fill stage were found on the way and fixed (the swapped cells' nets
+lost their wires; an extraction in the session that wrote the database dropped the router's patches),
+and `make signoff` was started again from that stage each time. The last whole sign-off run (signoff-4,
+commit `2a1927e`) ends SIGNOFF OPEN: 24 checks pass, among them routing, DRC, LVS, the drop (2.84%),
+power and the gate-level simulation (20 of 20), and the four that fail are on the pending list: setup
+by 59.7 ps at SS on five endpoints, hold by 24.8 ps at FF, the response port's clock slew and port skew,
+slew and capacitance at the data buffer's hold buffers, and nine cycle-0 differences in the RTL proof.
+`core_clk` misses our own skew and insertion targets (122.7 and 439.3 ps at SS).
 
 ![Routed layout, run route-7](runs/cni_rx_routed.png)
 
@@ -33,8 +34,8 @@ typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | signoff-3 |
-| Bench runs | all pass | 17 of 17 | signoff-3 |
+| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | signoff-4 |
+| Bench runs | all pass | 17 of 17 | signoff-4 |
 | Coverage | 90% of lines and branches | 100% (649 lines, 293 branches) | function-4; 100% in signoff-3 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | function-4, signoff-3 |
 | Lane skew tolerated | 4 lane cycles at +/-300 ppm | passes at exactly 4, worst phases | bench test=skew |
@@ -47,8 +48,8 @@ typical-only SRAM models and are estimates.
 | Global routing | no overflow | none | route-7 |
 | Detailed routing | no violation | none after 12 passes, 2 h 8 min; `check_antennas` clean | route-7 |
 | Setup after routing, flow extraction | no negative slack | -161.3 ps before the flavour swaps, -64.9 ps after | route-7 |
-| Setup after routing, sign-off timing | no negative slack | func SS -59.7 ps (5 endpoints), TT +43.3, FF +101.0; shift +239.7 at SS | signoff-3 |
-| Hold after routing, sign-off timing | no negative slack | -24.8 ps at FF (53 endpoints); shift -21.2 ps at SS | signoff-3 |
+| Setup after routing, sign-off timing | no negative slack | func SS -59.7 ps (5 endpoints), TT +43.3, FF +101.0; shift +239.7 at SS | signoff-3, signoff-4 |
+| Hold after routing, sign-off timing | no negative slack | -24.8 ps at FF (53 endpoints); shift -21.2 ps at SS | signoff-3, signoff-4 |
 | Clock skew per domain | at most 80 ps | `core_clk` 122.7 ps at SS, 101.3 ps at FF; lanes 14.9 to 38.7 ps | signoff-3 (`make targets`) |
 | Clock insertion | at most 350 ps | `core_clk` 439.3 ps at SS, 291.5 ps at FF; lanes 197.1 to 210.1 ps | signoff-3 (`make targets`) |
 | Gray bus skew at the first flop | at most 120 ps | 46.8 to 108.5 ps at SS, 24.2 to 72.3 ps at FF (the four write pointer buses, the plan's only Gray buses) | signoff-3 (`make targets`) |
@@ -59,11 +60,12 @@ typical-only SRAM models and are estimates.
 | Utilization, routed | none set | 56.67% of the core | signoff-3 |
 | Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die) | floorplan check |
 | M7 reservation | one third of the tracks | 33.3% blocked at floorplan | floorplan check |
-| Sign-off checks | all pass | 20 pass; routing, drc, lvs fail (fixed in the flow); rtl, slack, clocks, electrical open | signoff-3 |
-| Gate-level simulation | every run passes | 20 of 20 (synthesized and final netlists) | signoff-3 |
-| RTL proof of the netlist | passes | all but 10 compare points proved; 9 differences in cycle 0 at `reg_rdata[23..31]` | signoff-3 |
-| Static IR drop | at most 3% a rail | 1.99% VDD, 2.84% VSS | signoff-3 |
-| Power on the workload | none set | 117.9 mW at TT, 85.3 mW of it in the macros | signoff-3 |
+| Sign-off checks | all pass | SIGNOFF OPEN: 24 pass; rtl, slack, clocks, electrical open | signoff-4 |
+| Detailed routing, sign-off | no violation | 0 router violations, 0 DRC markers on 73 windows, LVS 7 of 7 | signoff-4 |
+| Gate-level simulation | every run passes | 20 of 20 (synthesized and final netlists) | signoff-4 |
+| RTL proof of the netlist | passes | all but 10 compare points proved; 9 differences in cycle 0 at `reg_rdata[23..31]` | signoff-4 |
+| Static IR drop | at most 3% a rail | 1.99% VDD, 2.84% VSS | signoff-4 |
+| Power on the workload | none set | 117.9 mW at TT, 85.3 mW of it in the macros | signoff-4 |
 | Murphi models | no error, under 5 minutes each | both pass (4.2 M and 10.2 M states) | `make model` |
 | Synthesized size | planned 42,000 (estimate) | 56,572 cells at the freeze, 57,078 now, with `ELASTIC_DEPTH` = 10 | RTL freeze, signoff-3 |
 
@@ -88,18 +90,13 @@ Closed: the specification and review table, both Murphi models, the RTL of every
 constraints of both modes, the floorplan, power grid and bump sources, scan swap and stitching,
 placement within 5% of the period, the clock tree with gate copies, global and detailed routing with no
 overflow or router violation (route-7), one `make signoff` from an empty build folder to GDS and a whole
-sign-off run in both modes at the three corners (signoff-3, with its record in `runs/signoff.csv`), the
-drop target, the gate-level simulation, the hand-off views with their model check, and our own checks
+sign-off run in both modes at the three corners (signoff-4, SIGNOFF OPEN, with its record in
+`runs/signoff.csv`), routing, DRC and LVS at sign-off, the drop target, the gate-level simulation, the hand-off views with their model check, and our own checks
 with their failing cases: scan shift, X simulation, latency, Gray buses, clock tree, SLVT, utilization,
 M7 tracks, the fill stage's wire checks and the DEF split.
 
 Open (each miss with its figure in `signoff/pending`):
 
-- The run on the fixed fill and GDS steps. After signoff-3, the fill stage extracts in a session of its
-  own (the in-session extraction dropped the router's patches: 39,013 router markers and 20,160 DRC
-  markers in signoff-3) and the final stage splits the DEF's short wire ends before streaming (15
-  `gds/wires` points). `make signoff` restarted from the fill stage on commit `2a1927e`; see
-  signoff-4 in `runs/` for what it reached.
 - Setup: -59.7 ps at SS on the output `mrsp_data[175]` (a weak inverter on a 29.5 fF wire) and on four
   enables of the response port's gate copies from `mrsp_ready`. The flavour swaps left these; they need
   larger or new cells, and so an ECO with a detailed route.
@@ -108,7 +105,7 @@ Open (each miss with its figure in `signoff/pending`):
 - Electrical: 452 slew and 25 capacitance misses at SS, at the response port's payload and the data
   buffer's hold buffers; no electrical repair runs on the routed database.
 - Clocks: port skew 58.5 ps against 47.05 ps on five response port registers, and a clock slew of
-  250 ps at TT on 29 of its pins (signoff-3, on the database with the dropped patches).
+  250 ps at TT on 29 of its payload registers' clock pins (signoff-4).
 - `core_clk` skew 122.7 ps and insertion 439.3 ps at SS (targets 80 and 350). The gate copies took them
   from 302.0 and 639.6 ps (route-3); the trunk of six levels to the gates sets the insertion, and a trunk
   of our own is the next step (cts-5 tried four forms, none taken).
