@@ -117,7 +117,10 @@ Open (each miss with its figure in `signoff/pending`):
   and needs a whole new run, so it has not been made.
 - The ECO step (`make eco`) has not run in its current form. It also extracts in the session that
   writes its database, which is the fault found in the fill stage and may be why eco-1's detailed
-  route counted 2.2 million violations.
+  route counted 2.2 million violations. A trial without that extraction on signoff-4's database
+  (eco-3, `scripts/eco_study/eco_trial.tcl`) repaired slew and hold and left setup at -28.0 ps on the
+  repair's estimate, with 347 new cells and 1,017 nets to reroute; its incremental detailed route ran
+  beside sign-off on four threads and was stopped at 30% of its first pass, so it has no routed figure.
 - Mutant survivors 0, 19, 90, 101 and 104 are reachable by no test at the ports (function-2 gives the
   reason for each).
 - CI took 36 minutes on a clean clone of commit `545f2f4` (`.ci/run`, 2,147 s), above the 20-minute
