@@ -65,3 +65,27 @@ Results
 
 The timing figures equal signoff-3's to the picosecond: the dropped patches there had changed the
 router's and the DRC deck's view of the wires, not the extracted parasitics.
+
+Our own checks
+--------------
+
+Beside the run: ``SCAN SHIFT PASS: 8 chains``, ``X-SIM PASS: 28 control outputs known in every checked
+cycle``, ``LATENCY PASS limit 15`` and the hand-off views with ``PASS every model``. After it, ``make
+targets`` gave the same figures as in signoff-3, line for line for the Gray buses:
+
+.. code-block:: text
+
+   TARGET clock_insertion_ps/core_clk/slow 439.3 350 FAIL
+   TARGET clock_skew_ps/core_clk/slow 122.7 80 FAIL
+   TARGET clock_insertion_ps/core_clk/fast 291.5 350 PASS
+   TARGET clock_skew_ps/core_clk/fast 101.3 80 FAIL
+   TARGET slvt_cell_pct 1.10 28 PASS
+   TARGET core_utilization_pct 56.67 80 PASS
+   TARGET m7_block_track_pct 41.96 66.67 PASS
+   TARGET m7_reserved_tracks_with_signal 0 0 PASS
+
+Every lane clock passes (insertion 197.1 to 210.1 ps and skew 14.9 to 38.7 ps at SS), and the four Gray
+buses pass at both corners.
+
+The layout picture ``runs/cni_rx_routed.png`` was drawn from signoff-3's final database, whose cells and
+wires differ from this one only in the router's patches.

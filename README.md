@@ -36,12 +36,12 @@ typical-only SRAM models and are estimates.
 |---|---|---|---|
 | Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | signoff-4 |
 | Bench runs | all pass | 17 of 17 | signoff-4 |
-| Coverage | 90% of lines and branches | 100% (649 lines, 293 branches) | function-4; 100% in signoff-3 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | function-4, signoff-3 |
+| Coverage | 90% of lines and branches | 100% (649 lines, 293 branches) | function-4; 100% in signoff-4 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | function-4, signoff-4 |
 | Lane skew tolerated | 4 lane cycles at +/-300 ppm | passes at exactly 4, worst phases | bench test=skew |
-| Lane pin to header queue write | at most 15 core cycles | 9 to 10 cycles measured (11.1 derived) | `make latency`, signoff-3 |
-| Four-state X after reset | no control output unknown | 28 control bits known | `make x-sim`, signoff-3 |
-| Scan shift | every chain shifts | 8 chains pass on the routed netlist | `make scan-shift`, signoff-3 |
+| Lane pin to header queue write | at most 15 core cycles | 9 to 10 cycles measured (11.1 derived) | `make latency`, signoff-4 |
+| Four-state X after reset | no control output unknown | 28 control bits known | `make x-sim`, signoff-4 |
+| Scan shift | every chain shifts | 8 chains pass on the routed netlist | `make scan-shift`, signoff-4 |
 | Setup after the tree, `core_clk` at SS | no negative slack | +5.0 ps | route-7 (as cts-5 trial h) |
 | Hold after the tree, both corners | no negative slack | -21.3 ps (hold repair at its buffer cap) | route-7 |
 | Setup on the global routes, SS | no negative slack | -112.0 ps, TNS -1.46 ns | cts-5, route-7 |
@@ -50,14 +50,14 @@ typical-only SRAM models and are estimates.
 | Setup after routing, flow extraction | no negative slack | -161.3 ps before the flavour swaps, -64.9 ps after | route-7 |
 | Setup after routing, sign-off timing | no negative slack | func SS -59.7 ps (5 endpoints), TT +43.3, FF +101.0; shift +239.7 at SS | signoff-3, signoff-4 |
 | Hold after routing, sign-off timing | no negative slack | -24.8 ps at FF (53 endpoints); shift -21.2 ps at SS | signoff-3, signoff-4 |
-| Clock skew per domain | at most 80 ps | `core_clk` 122.7 ps at SS, 101.3 ps at FF; lanes 14.9 to 38.7 ps | signoff-3 (`make targets`) |
-| Clock insertion | at most 350 ps | `core_clk` 439.3 ps at SS, 291.5 ps at FF; lanes 197.1 to 210.1 ps | signoff-3 (`make targets`) |
-| Gray bus skew at the first flop | at most 120 ps | 46.8 to 108.5 ps at SS, 24.2 to 72.3 ps at FF (the four write pointer buses, the plan's only Gray buses) | signoff-3 (`make targets`) |
-| Gray bus delay | at most 600 ps | 94.2 to 139.8 ps at SS, 48.3 to 70.7 ps at FF | signoff-3 (`make targets`) |
-| SLVT share | at most 28% | 1.10% (routed, after the flavour swaps) | signoff-3 (`make targets`) |
-| M7 use by the block | two thirds of the tracks | 41.96% of the tracks, none in the reserved third | signoff-3 (`make targets`) |
+| Clock skew per domain | at most 80 ps | `core_clk` 122.7 ps at SS, 101.3 ps at FF; lanes 14.9 to 38.7 ps | signoff-4 (`make targets`) |
+| Clock insertion | at most 350 ps | `core_clk` 439.3 ps at SS, 291.5 ps at FF; lanes 197.1 to 210.1 ps | signoff-4 (`make targets`) |
+| Gray bus skew at the first flop | at most 120 ps | 46.8 to 108.5 ps at SS, 24.2 to 72.3 ps at FF (the four write pointer buses, the plan's only Gray buses) | signoff-4 (`make targets`) |
+| Gray bus delay | at most 600 ps | 94.2 to 139.8 ps at SS, 48.3 to 70.7 ps at FF | signoff-4 (`make targets`) |
+| SLVT share | at most 28% | 1.10% (routed, after the flavour swaps) | signoff-4 (`make targets`) |
+| M7 use by the block | two thirds of the tracks | 41.96% of the tracks, none in the reserved third | signoff-4 (`make targets`) |
 | Utilization at floorplan | 52% | 52.0%, core 274.32 x 123.12 um | floorplan of cts-3 |
-| Utilization, routed | none set | 56.67% of the core | signoff-3 |
+| Utilization, routed | none set | 56.67% of the core | signoff-4 |
 | Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die) | floorplan check |
 | M7 reservation | one third of the tracks | 33.3% blocked at floorplan | floorplan check |
 | Sign-off checks | all pass | SIGNOFF OPEN: 24 pass; rtl, slack, clocks, electrical open | signoff-4 |
@@ -67,7 +67,7 @@ typical-only SRAM models and are estimates.
 | Static IR drop | at most 3% a rail | 1.99% VDD, 2.84% VSS | signoff-4 |
 | Power on the workload | none set | 117.9 mW at TT, 85.3 mW of it in the macros | signoff-4 |
 | Murphi models | no error, under 5 minutes each | both pass (4.2 M and 10.2 M states) | `make model` |
-| Synthesized size | planned 42,000 (estimate) | 56,572 cells at the freeze, 57,078 now, with `ELASTIC_DEPTH` = 10 | RTL freeze, signoff-3 |
+| Synthesized size | planned 42,000 (estimate) | 56,572 cells at the freeze, 57,078 now, with `ELASTIC_DEPTH` = 10 | RTL freeze, signoff-4 |
 
 ## RTL freeze
 
