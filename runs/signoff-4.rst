@@ -87,5 +87,5 @@ targets`` gave the same figures as in signoff-3, line for line for the Gray buse
 Every lane clock passes (insertion 197.1 to 210.1 ps and skew 14.9 to 38.7 ps at SS), and the four Gray
 buses pass at both corners.
 
-The layout picture ``runs/cni_rx_routed.png`` was drawn from signoff-3's final database, whose cells and
-wires differ from this one only in the router's patches.
+The layout picture ``runs/cni_rx_routed.png`` is drawn from this run's final database by ``make
+layout-image-final`` and reduced as in :doc:`route-7`.
