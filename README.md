@@ -91,8 +91,8 @@ constraints of both modes, the floorplan, power grid and bump sources, scan swap
 placement within 5% of the period, the clock tree with gate copies, global and detailed routing with no
 overflow or router violation (route-7), one `make signoff` from an empty build folder to GDS and a whole
 sign-off run in both modes at the three corners (signoff-4, SIGNOFF OPEN, with its record in
-`runs/signoff.csv`), routing, DRC and LVS at sign-off, the drop target, the gate-level simulation, the hand-off views with their model check, and our own checks
-with their failing cases: scan shift, X simulation, latency, Gray buses, clock tree, SLVT, utilization,
+`runs/signoff.csv`), routing, DRC and LVS at sign-off, the drop target, the gate-level simulation,
+the hand-off views with their model check, and our own checks with their failing cases: scan shift, X simulation, latency, Gray buses, clock tree, SLVT, utilization,
 M7 tracks, the fill stage's wire checks and the DEF split.
 
 Open (each miss with its figure in `signoff/pending`):
@@ -125,8 +125,9 @@ Open (each miss with its figure in `signoff/pending`):
   reason for each).
 - CI took 36 minutes on a clean clone of commit `545f2f4` (`.ci/run`, 2,147 s), above the 20-minute
   aim: synthesis and timing-driven global placement take about 25 minutes, beside the function checks.
-- The macros: sign-off counts 85.3 mW for the ten SRAMs, their Liberty power plus the limits file's
-  5.0 and 3.0 mW a macro, where the requirements assumed 38 mW for all ten.
+- The macros: sign-off counts 85.3 mW for the ten SRAMs, their Liberty power plus the specification's
+  5.0 and 3.0 mW a macro, where the plan's power budget assumed 38 mW for all ten. The drop passes
+  with it.
 
 ## Building and testing
 
