@@ -123,8 +123,9 @@ Open (each miss with its figure in `signoff/pending`):
   beside sign-off on four threads and was stopped at 30% of its first pass, so it has no routed figure.
 - Mutant survivors 0, 19, 90, 101 and 104 are reachable by no test at the ports (function-2 gives the
   reason for each).
-- CI took 36 minutes on a clean clone of commit `545f2f4` (`.ci/run`, 2,147 s), above the 20-minute
-  aim: synthesis and timing-driven global placement take about 25 minutes, beside the function checks.
+- CI took 34 minutes on a clean clone of commit `027d4ee` (`.ci/run`, 2,039 s, 92 and 11 failing cases
+  seen to fail), above the 20-minute aim: synthesis and timing-driven global placement take about 25
+  minutes, beside the function checks.
 - The macros: sign-off counts 85.3 mW for the ten SRAMs, their Liberty power plus the specification's
   5.0 and 3.0 mW a macro, where the plan's power budget assumed 38 mW for all ten. The drop passes
   with it.
