@@ -26,8 +26,8 @@ incremental global routing closed, and a detailed route that keeps every other w
 On the repair's own estimate, slew misses were repaired, hold met with 5 ps to spare, and setup was left
 at -28.0 ps on the four enables of the response port's gate copies. Legalizing moved 492 cells, at most
 30.4 um. The detailed router's pin access took 21.5 minutes on four threads; its first pass over the
-whole die had reached 30% (2,165 violations) after about 25 more minutes when the session's time ran
-short and the trial was stopped. No routed or signed-off figure exists from this trial.
+whole die had reached 30% (2,165 violations) after about 25 more minutes, and the trial was stopped to
+free the machine for a CI run. No routed or signed-off figure exists from this trial.
 
 What it shows: the repair needs about 1,000 nets rerouted, and an incremental detailed route on four
 threads beside another run costs over an hour for its first pass, so the next trial should run alone
