@@ -11,7 +11,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ROUTE_NUM_CORES := $(shell sed -n 's/^ROUTE_NUM_CORES = //p' flow/config.mk)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route fill eco final handoff signoff ci-place check-constraints check-floorplan early \
+.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route fill eco-extract eco final handoff signoff ci-place check-constraints check-floorplan early \
   check-cases layout-image clean-flow
 
 all: place
@@ -67,35 +67,43 @@ route: global-route
 # Setup repair on the routed database by SLVT twins, which keep every
 # wire, then the fill cells.
 fill: route
-	$(STAMP) $(STAMPS)/fill $(RESULTS)/5_route.odb \
-	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ECO flow/vt_extract.tcl flow/vt_swap.tcl \
+	$(STAMP) $(STAMPS)/fill $(RESULTS)/5_3_fillcell.odb \
+	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#FLAVOUR\ SWAP flow/extract.tcl flow/vt_swap.tcl \
 	  flow/wire_check.tcl flow/sram_names.tcl constraints/func.sdc -- \
-	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_extract.tcl RUN_LOG_NAME_STEM=5_3_vt_extract && \
-	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_vt_swap && \
-	    $(ORFS_RUN) do-5_route do-5_route.sdc'
+	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_vt_extract \
+	      EXTRACT_ODB=5_2_route.odb EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_3_vt_swap.spef && \
+	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_vt_swap'
+
+# Repair with new and resized cells, on parasitics extracted in a session
+# of its own, and a detailed route of the nets whose pins changed. Its
+# database becomes the routed result that the final stage reads.
+eco-extract: fill
+	$(STAMP) $(STAMPS)/eco_extract $(RESULTS)/5_4_eco_before.spef \
+	  $(STAMPS)/fill flow/config.mk#DESIGN flow/extract.tcl -- \
+	  $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	    EXTRACT_ODB=5_3_fillcell.odb EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_4_eco_before.spef
+
+eco: eco-extract
+	$(STAMP) $(STAMPS)/eco $(RESULTS)/5_route.odb \
+	  $(STAMPS)/eco_extract flow/config.mk#DESIGN flow/config.mk#ROUTING flow/config.mk#ROUTED\ REPAIR \
+	  flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/wire_check.tcl flow/sram_names.tcl \
+	  constraints/func.sdc constraints/shift.sdc -- \
+	  sh -c 'rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_placed.odb && \
+	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    flow/eco_route.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS) $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) && \
+	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc'
 
 # The routed DEF's short, unextended wire ends are split into paths of
 # their own before streaming, since KLayout's DEF reader joins them and drops
 # the extension of the segment before (route-7).
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-final: fill
+final: eco
 	$(STAMP) $(STAMPS)/final $(RESULTS)/6_final.gds \
-	  $(STAMPS)/fill flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl \
+	  $(STAMPS)/eco flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl \
 	  scripts/def_split_short_ends.py -- \
 	  sh -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	    python3 scripts/def_split_short_ends.py $(RESULTS)/6_final.def $(TECH_LEF) && \
 	    $(ORFS) do-gds'
-
-# POST-ROUTE REPAIR
-# Kept out of the sign-off chain: its detailed route redoes every signal
-# wire (about three hours here). It starts from the routed database in a
-# variant of its own and ends with that variant's GDS and final report.
-ECO_RESULTS = $(BUILD)/results/asap7/cni_rx/eco
-eco: route
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
-	$(ORFS_RUN) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) FLOW_VARIANT=eco do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # HAND-OFF VIEWS
 # Each timing model is written in a session of its own, with one corner's

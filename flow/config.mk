@@ -110,7 +110,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # router's result depends on it.
 ROUTE_NUM_CORES = 14
 
-# ECO
+# FLAVOUR SWAP
 # Flavour swap rounds on the routed database (flow/vt_swap.tcl), each over
 # the worst path to every failing endpoint: SLVT for setup where a cell's
 # output keeps 10 ps of hold slack, then RVT for hold where it keeps 30 ps
@@ -119,6 +119,36 @@ export VT_SWAP_ROUNDS = 4
 export VT_SWAP_PATHS = 5000
 export VT_SWAP_HOLD_GUARD = 10
 export VT_SWAP_SETUP_GUARD = 30
-# Setup and hold repair with new cells and a whole detailed route (make eco).
+
+# ROUTED REPAIR
+# New and resized cells on the routed database, and a detailed route of the
+# nets whose pins changed (flow/eco.tcl). A clock net whose register sinks
+# see more than ECO_CLOCK_SLEW ps of slew at the slow corner gets a clock
+# buffer for each group of those sinks that lie over ECO_CLOCK_SPLIT um from
+# its driver (groups ECO_CLOCK_GROUP um across). At 45 ps and with every
+# sink counted, the first try (run eco-4) split 157 groups, on the tree's
+# trunk nets and on leaves under the tracker's gate copies at 46 to 62 ps,
+# where sign-off found no slew miss; 90 ps keeps to the misses' scale (250
+# ps at TT in run signoff-4, against a limit of 60 ps). Each net on the
+# worst path to a failing setup endpoint is split the same way, by
+# ECO_DATA_SPLIT and ECO_DATA_GROUP. Slew and capacitance are repaired with
+# margins (percent) for the difference between the repair's estimate and
+# sign-off's extraction (452 slew misses at SS in run signoff-4, 274 in the
+# repair's count in run eco-3). Hold is repaired in func with a margin (ps),
+# then in shift, where ECO_HOLD_CELL pads what the repair leaves. Nets on
+# cells within ECO_NEIGHBOUR um of a changed cell in its row are routed
+# again with the touched ones.
+export ECO_CLOCK_SLEW = 90
+export ECO_CLOCK_SPLIT = 20
+export ECO_CLOCK_GROUP = 20
+export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export ECO_DATA_SPLIT = 30
+export ECO_DATA_GROUP = 30
+export ECO_DATA_BUFFER = BUFx6f_ASAP7_75t_SL
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
 export ECO_SETUP_PASSES = 20
+export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_CELL = HB4xp67_ASAP7_75t_L
 export ECO_HOLD_BUFFER_PERCENT = 1
+export ECO_NEIGHBOUR = 0.5

@@ -1,53 +1,325 @@
+# ROUTED REPAIR
+# Repairs the routed, flavour-swapped database with new and resized cells and
+# routes again only the nets whose pins changed. The order follows the ECO
+# rounds of run eco-3: parasitics from a SPEF written in another session
+# (flow/extract.tcl), fill cells removed, incremental global routing around
+# the edits, legalizing with every unchanged cell locked, the touched nets'
+# wires destroyed, and a detailed route that keeps every other wire.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-
 source $::env(FLOW_DIR)/sram_names.tcl
+source $::env(FLOW_DIR)/wire_check.tcl
 
-# EXTRACTION
-# One rule file serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# PARASITICS
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc eco_report {title} {
+  puts "ECO $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators -format end
+}
+eco_report "before"
 
-# CELLS BEFORE THE ECO
-# Each cell's master and place, to find the nets whose pins change.
+# CELLS BEFORE THE REPAIR
+# Each cell's master, place and orientation, to find the nets whose pins
+# change.
 set block [ord::get_db_block]
+proc cell_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_key $inst]
 }
 
-# REPAIR
+remove_fillers
+global_route -start_incremental
+
+# FAR SINKS
+# A net whose sinks lie far from its driver has a slow edge at them. In run
+# signoff-4 one gate copy's leaf clock buffer drove sinks 65 um away (256 ps
+# of slew and 85 ps of wire at the slow corner: the clock slew and port skew
+# misses), and one buffer drove two gate copy enables 67 and 97 um away
+# (254 ps of slew, 73 ps of setup time at the gate: the worst setup miss).
+# Such a net gets one buffer for each group of its far sinks, placed at the
+# group's centre: sinks over REACH um from the driver, grouped around the
+# farthest within SPAN um of it.
+proc pin_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc iterm_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc net_ends {net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return [list $driver $sinks]
+}
+
+# Returns the number of buffers added.
+proc split_far_sinks {net sinks reach span cell prefix why} {
+  set driver [lindex [net_ends $net] 0]
+  if {$driver eq "" || [llength $sinks] == 0} {
+    return 0
+  }
+  set origin [pin_xy $driver]
+  set far {}
+  foreach iterm $sinks {
+    if {[distance $origin [pin_xy $iterm]] > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    utl::warn FLW 981 "[$net getName] ($why): no sink over $reach um from its driver; left as it is."
+    return 0
+  }
+  set block [ord::get_db_block]
+  set added 0
+  while {[llength $far] > 0} {
+    set seed [lindex [lsort -real -decreasing -index 1 [lmap iterm $far {
+      list $iterm [distance $origin [pin_xy $iterm]]}]] 0 0]
+    set seed_xy [pin_xy $seed]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance $seed_xy [pin_xy $iterm]] <= $span} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach iterm $group {
+      lassign [pin_xy $iterm] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      lappend pins [iterm_pin $iterm]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name ${prefix}buf -net_name ${prefix}net]
+    set inst [$block findInst [get_full_name $buffer]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 984 "The buffer for [$net getName] was not created."
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType [$net getSigType]
+      }
+    }
+    utl::info FLW 982 "[$net getName] ($why): [$inst getName] at\
+      ([format %.1f $x], [format %.1f $y]) um drives [llength $group] of its sinks."
+    incr added
+  }
+  return $added
+}
+
+proc worst_sink_slew {sinks} {
+  set worst 0.0
+  foreach iterm $sinks {
+    set pin [iterm_pin $iterm]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Clock nets: by the slew at their register, clock gate and macro sinks,
+# which alone are split off; the tree's own buffers stay where they are, so
+# that no branch gains a level. The nets are listed before any split, since
+# each split adds one.
+proc split_clock_nets {} {
+  set cell $::env(ECO_CLOCK_BUFFER)
+  if {[get_lib_cells -quiet */$cell] eq ""} {
+    utl::error FLW 980 "Clock buffer $::env(ECO_CLOCK_BUFFER) not found."
+  }
+  set candidates {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    lassign [net_ends $net] driver sinks
+    set registers [lmap iterm $sinks {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && ![$master isBlock]} continue
+      set iterm
+    }]
+    if {$driver eq "" || [llength $registers] < 2} {
+      continue
+    }
+    set worst [worst_sink_slew $registers]
+    if {$worst > $::env(ECO_CLOCK_SLEW)} {
+      lappend candidates [list $net $registers [format "%.1f ps of slew" $worst]]
+    }
+  }
+  set added 0
+  foreach candidate $candidates {
+    lassign $candidate net registers why
+    incr added [split_far_sinks $net $registers $::env(ECO_CLOCK_SPLIT) $::env(ECO_CLOCK_GROUP) $cell eco_clk $why]
+  }
+  utl::info FLW 983 "[llength $candidates] clock nets over $::env(ECO_CLOCK_SLEW) ps of slew; $added clock buffers added."
+}
+
+# Data nets: those on the worst path to each failing setup endpoint.
+proc split_setup_nets {} {
+  set cell $::env(ECO_DATA_BUFFER)
+  if {[get_lib_cells -quiet */$cell] eq ""} {
+    utl::error FLW 985 "Buffer $::env(ECO_DATA_BUFFER) not found."
+  }
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      lassign [net_ends $net] driver sinks
+      set origin [pin_xy $driver]
+      foreach sink $sinks {
+        if {[distance $origin [pin_xy $sink]] > $::env(ECO_DATA_SPLIT)} {
+          dict set nets [$net getName] $net
+          break
+        }
+      }
+    }
+  }
+  set added 0
+  dict for {name net} $nets {
+    incr added [split_far_sinks $net [lindex [net_ends $net] 1] $::env(ECO_DATA_SPLIT) $::env(ECO_DATA_GROUP) $cell eco_far \
+      "on a failing setup path"]
+  }
+  utl::info FLW 986 "[dict size $nets] nets with far sinks on failing setup paths; $added buffers added."
+}
+
+split_clock_nets
+split_setup_nets
+
+# SLEW, CAPACITANCE AND SETUP
 # The scan enables stay out of the repair, as in the tree step. Pin swaps
 # and buffer removal are barred: they change a net's pins without a new,
 # moved or resized cell, which the wire removal below would miss.
-global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
-# Slew and capacitance first: the tree's hold buffers drive routed wires
-# that the placement estimate did not see (435 slew and 39 capacitance
-# misses at SS in run signoff-1).
-repair_design_helper
-repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap -skip_buffer_removal
-if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
-    -skip_pin_swap -skip_buffer_removal} message]} {
-  utl::warn FLW 970 "Hold repair stopped: $message"
-}
-read_sdc $::env(FLOW_SDC_FILE)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) \
+  -skip_pin_swap -skip_buffer_removal -verbose
 
-# Unchanged cells stay put, so legalizing moves only new and resized ones.
+# HOLD IN FUNC
+proc repair_hold {} {
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -skip_pin_swap -skip_buffer_removal -verbose} message]} {
+    utl::warn FLW 970 "Hold repair stopped: $message"
+  }
+}
+repair_hold
+
+# HOLD IN SHIFT
+# Shift times the register port's inputs against the tree with a minimum
+# delay of zero, where func declares them asynchronous and free of hold
+# (run signoff-4: -21.2 ps at SS from reg_req to its synchronizer, the only
+# shift hold misses). The shift constraints are read over the func ones with
+# those ports' hold exceptions taken off, and every other endpoint is freed
+# of hold, since this view's setup slack at 4 ns would let hold buffers
+# onto func's critical paths. Func is then read again.
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+unset_path_exceptions -hold -from $register_inputs
+set register_ends [dict create]
+foreach path [find_timing_paths -path_delay min -from $register_inputs -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  dict set register_ends [get_full_name [get_property $path endpoint]] 1
+}
+set other_ends {}
+foreach pin [all_registers -data_pins] {
+  if {![dict exists $register_ends [get_full_name $pin]]} {
+    lappend other_ends $pin
+  }
+}
+utl::info FLW 987 "Shift hold repair: [dict size $register_ends] endpoints of the register port's inputs,\
+  [llength $other_ends] other register inputs freed of hold."
+if {[dict size $register_ends] == 0} {
+  utl::error FLW 979 "No endpoint found behind the register port's inputs."
+}
+set_false_path -hold -to $other_ends
+set_false_path -hold -to [all_outputs]
+puts "ECO shift view"
+report_worst_slack -min
+report_checks -path_delay min -from $register_inputs -format end -group_path_count 10
+repair_hold
+# In run eco-4 the repair found 11 of these endpoints and inserted nothing
+# (RSZ-0064), so each endpoint still short of the margin gets hold cells of
+# its own in front of its data pin, one at a time.
+proc pad_hold {names cell margin most} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach name $names {
+    set pin [get_pins $name]
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set xy [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    for {set i 0} {$i < $most} {incr i} {
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack >= $margin} {
+        break
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $xy -buffer_name eco_hold -net_name eco_holdnet
+      incr added
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $margin} {
+      utl::warn FLW 978 "$name keeps [format %.1f $slack] ps of hold slack after $most hold cells."
+    }
+  }
+  utl::info FLW 977 "$added hold cells added in front of [llength $names] endpoints."
+}
+pad_hold [dict keys $register_ends] $::env(ECO_HOLD_CELL) $::env(ECO_HOLD_MARGIN) 4
+report_checks -path_delay min -from $register_inputs -format end -group_path_count 10
+unset_case_analysis [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+unset_path_exceptions -hold -to $other_ends
+unset_path_exceptions -hold -to [all_outputs]
+read_sdc $::env(FLOW_SDC_FILE)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_en scan_mode}]
+eco_report "after the repair, on estimated parasitics for the changed nets"
+
+# LEGALIZING
+# Unchanged cells stay put, so that only new and resized ones move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -67,12 +339,18 @@ foreach inst $locked {
 check_placement -verbose
 
 # TOUCHED NETS
+# Every net on a new, resized or moved cell loses its detailed wires.
 set touched [dict create]
+set new_cells 0
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {![dict exists $before $name]} {
+    incr new_cells
+  } elseif {[dict get $before $name] eq [cell_key $inst]} {
     continue
+  } else {
+    incr changed_cells
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -81,55 +359,66 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 971 "[dict size $touched] nets touched by the repair."
-global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-
-# The detailed router assigns tracks to every net from its guide again.
-# With only the touched nets' wires removed, its first pass on route-3
-# reached 2.2 million violations at 60%, so every signal wire is removed
-# and the routing is a whole detailed route.
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
+utl::info FLW 971 "[dict size $touched] nets touched: $new_cells new cells, $changed_cells resized or moved."
+global_route -end_incremental
 
-# DETAILED ROUTE
-# The stock route step's settings.
-set_propagated_clock [all_clocks]
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "Nets left unrouted after the ECO."
+# NEIGHBOURS
+# The first detailed route of run eco-4 stopped in its third pass on
+# DRT-1231 (a pin without access point) at a register beside new cells,
+# whose net had kept its wires. Every net on a cell within ECO_NEIGHBOUR um
+# of a new, resized or moved cell in its row is routed again too, where it
+# still has its global route guides.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_key $inst]} {
+    lappend changed $inst
+  }
 }
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# SLACK AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set reach [expr {round($::env(ECO_NEIGHBOUR) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+set rerouted 0
+set unguided 0
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+    incr rerouted
+  }
+}
+utl::info FLW 976 "[dict size $neighbours] cells within $::env(ECO_NEIGHBOUR) um of the [llength $changed]\
+  changed ones: $rerouted more nets to route again, $unguided without guides kept as they are."
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

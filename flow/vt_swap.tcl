@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/wire_check.tcl
 set wires_before [wire_signature]
 
 # PARASITICS
-# From flow/vt_extract.tcl, run in a session of its own: this database is
+# From flow/extract.tcl, run in a session of its own: this database is
 # written at the end, and extraction would split its wires.
 set spef $::env(RESULTS_DIR)/5_3_vt_swap.spef
 foreach corner $::env(CORNERS) {
