@@ -238,3 +238,13 @@ count unless the row says sign-off.
      - not finished
      - 347 new cells, 1,017 nets touched
      - :doc:`eco-3`
+   * - eco-4
+     - routed repair as a stage of the sign-off chain on signoff-4's swapped database; detailed route of
+       3,875 nets, second attempt after DRT-1231
+     - -15.0 (repair's estimate)
+     - -15
+     - +5.1 (repair's estimate)
+     - not read
+     - 405 after seven passes, still routing at this record
+     - 510 new cells, 209 resized or moved
+     - :doc:`eco-4`

@@ -24,6 +24,14 @@ by 59.7 ps at SS on five endpoints, hold by 24.8 ps at FF, the response port's c
 slew and capacitance at the data buffer's hold buffers, and nine cycle-0 differences in the RTL proof.
 `core_clk` misses our own skew and insertion targets (122.7 and 439.3 ps at SS).
 
+Since signoff-4 the routed repair is a stage of the sign-off chain (`make eco`, run eco-4, commit
+`9c8ac95`): buffers for the far sinks of two response port clock leaves and of the gate copy enables,
+slew, capacitance, setup and hold repair at both corners, shift hold at the register port, and a
+detailed route of the 3,875 nets it touched. On the repair's own estimate it leaves setup at -15.0 ps
+(at the output `mreq_valid`) and meets hold with 5.1 ps to spare, in shift too. Its second detailed
+route attempt was in its seventh pass (405 violations left) at this commit. No sign-off run has read
+its database yet, so every sign-off figure below is still signoff-4's.
+
 ![Routed layout, run route-7](runs/cni_rx_routed.png)
 
 ## Targets and results
@@ -111,16 +119,17 @@ Open (each miss with its figure in `signoff/pending`):
   of our own is the next step (cts-5 tried four forms, none taken).
 - The RTL proof: every output, register, clock, reset and macro input is proved but for 10 compare
   points; its random run finds 9 differences at `reg_rdata[23]` to `[31]` in cycle 0, before any edge.
-  Those bits of `access_rdata` are always 0, so synthesis drops their flops and ties the outputs low,
-  while the RTL's flops (`rtl/register_port.sv`, no reset) start at random. Driving those bits as
-  constants in the RTL is the fix; it is an RTL change after the freeze, with signoff-3 as its reason,
-  and needs a whole new run, so it has not been made.
-- The ECO step (`make eco`) has not run in its current form. It also extracts in the session that
-  writes its database, which is the fault found in the fill stage and may be why eco-1's detailed
-  route counted 2.2 million violations. A trial without that extraction on signoff-4's database
-  (eco-3, `scripts/eco_study/eco_trial.tcl`) repaired slew and hold and left setup at -28.0 ps on the
-  repair's estimate, with 347 new cells and 1,017 nets to reroute; its incremental detailed route ran
-  beside sign-off on four threads and was stopped at 30% of its first pass, so it has no routed figure.
+  Those bits of `access_rdata` are always 0, but their flops in `rtl/register_port.sv` have no reset, so
+  they hold an unknown value until the first read, and the netlist keeps them (32 `reg_rdata` flops).
+  The fix keeps the flops for bits 22 to 0 only and drives bits 31 to 23 as constant zero; a synthesis
+  of it (this session, not committed) gave 23 `reg_rdata` flops and no other difference in kind. It is
+  an RTL change after the freeze, with signoff-3 and signoff-4 as its reason, and needs a whole new run
+  from synthesis (about five hours), so it waits for the next whole run.
+- The routed repair (eco-4) has no sign-off figure yet. Its detailed route is slow for its size: the
+  router's passes visit the whole die however few nets are unrouted (5 to 28 minutes a pass on 14
+  threads), and it stopped twice on DRT-1231, a pin without an access point on a register whose nets
+  had kept their wires; the stage now reruns the route with such a pin's nets unrouted (at most three
+  attempts). The repair's own estimate leaves `mreq_valid` at -15.0 ps.
 - Mutant survivors 0, 19, 90, 101 and 104 are reachable by no test at the ports (function-2 gives the
   reason for each).
 - CI took 34 minutes on a clean clone of commit `027d4ee` (`.ci/run`, 2,039 s, 92 and 11 failing cases
@@ -145,7 +154,9 @@ four-state X simulation and the lane-to-queue latency measurement with their fai
 delay, clock insertion and skew per domain, SLVT share, utilization, M7 tracks). On this machine it took
 about five hours in route-7: an hour to global routing on eight threads, 2 h 8 min of detailed routing
 on fourteen (`ROUTE_NUM_CORES`), a few minutes for the flavour swaps and fill, about ten for the final
-report and GDS, and 55 minutes of sign-off. It runs outside CI. Its misses stand in `signoff/pending`.
+report and GDS, and 55 minutes of sign-off. The routed repair, since added before the final report,
+took 15 minutes of repair in eco-4, and its detailed route about an hour an attempt (two attempts
+there). It runs outside CI. Its misses stand in `signoff/pending`.
 
 `make handoff` writes the hand-off views into `build/handoff`: GDS, netlist, SPEF, LEF, a Liberty model
 for each of the slow, typical and fast corners (each written in a session of its own), and the SDC of
@@ -154,7 +165,8 @@ the order along each side is set by `flow/pins.tcl`.
 
 Other targets, one for each stage of the flow: `make synth`, `make floorplan`, `make place`,
 `make resize`, `make clock-tree`, `make tree-repair`, `make global-route`, `make route`, `make fill`
-(flavour swaps and fill cells), `make eco` (a variant, outside the sign-off chain), `make final`,
+(flavour swaps and fill cells), `make eco-extract` and `make eco` (the routed repair: parasitics in a
+session of their own, then new and resized cells and a detailed route of the touched nets), `make final`,
 `make model` (Murphi, outside CI, needs Debian's `rumur`), `make layout-image` and
 `make layout-image-final`.
 
