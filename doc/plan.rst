@@ -903,12 +903,13 @@ Closure plan
   on failing hold paths their RVT twin (``flow/vt_swap.tcl``). The twins keep outline and pin shapes,
   so no wire is redone (run eco-2). The swaps run outside incremental global routing, whose end
   destroys the wires of every net whose cells changed, and the stage stops if any signal net has lost
-  its wires (run route-7). Misses that need new cells go to the routed repair (``flow/eco.tcl``),
-  which follows the flavour swaps in the sign-off chain: parasitics from a SPEF extracted in a session
-  of its own, buffers for clock leaves and for nets on failing setup paths whose sinks lie far from
-  their driver, slew, capacitance, setup and hold repair at both corners, hold in shift for the register
-  port's inputs, legalizing with every unchanged cell locked, and a detailed route of the touched nets
-  only, with every other wire kept (run eco-4).
+  its wires (run route-7). Misses that need new cells go to the routed repair (``flow/eco.tcl``,
+  ``make eco``): parasitics from a SPEF extracted in a session of its own, buffers for clock leaves and
+  for nets on failing setup paths whose sinks lie far from their driver, slew, capacitance, setup and
+  hold repair at both corners, hold in shift for the register port's inputs, legalizing with every
+  unchanged cell locked, and a detailed route of the touched nets only, with every other wire kept. Its
+  first whole run (eco-4) routed clean but made sign-off's setup and hold worse, so it stays out of the
+  sign-off chain until that is mended.
 - The GDS is streamed from the routed DEF after each short, unextended wire end is split into a path
   of its own, since KLayout's DEF reader joins such paths and drops the extension of the segment
   before. Such ends came from an extracted database (run signoff-3); the router's own DEF had none.

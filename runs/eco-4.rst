@@ -2,9 +2,9 @@ eco-4: the routed repair in the sign-off chain
 ==============================================
 
 :doc:`signoff-4` left setup, hold, electrical and clock misses that need new or larger cells.
-:doc:`eco-3` showed the order of an ECO round that keeps the routing; this run makes it a stage of the
+:doc:`eco-3` showed the order of an ECO round that keeps the routing; this run made it a stage of the
 sign-off chain, after the flavour swaps and before the final report (``make eco``, commit ``9c8ac95``
-for the last try), on the routed and swapped database of route-7 (``5_3_fillcell.odb``, rebuilt once
+for the last try), and its sign-off figures took it out of the chain again (below), on the routed and swapped database of route-7 (``5_3_fillcell.odb``, rebuilt once
 by ``make fill`` because its configuration section was renamed; the same swaps, 500 to SLVT and 376 to
 RVT).
 
@@ -119,14 +119,49 @@ output) unrouted as well:
    attempt 2:
    [INFO FLW-0974] 5 more nets routed again for pins that had no access point.
    [INFO DRT-0199]   Number of violations = 27741.
-   [INFO DRT-0199]   Number of violations = 2892.
-   [INFO DRT-0199]   Number of violations = 1988.
-   [INFO DRT-0199]   Number of violations = 654.
-   [INFO DRT-0199]   Number of violations = 447.
-   [INFO DRT-0199]   Number of violations = 405.
+   violations after each pass: 27741 2892 1988 654 447 405 376 284 219 39 15 1 1 0
+   [INFO DRT-0267] cpu time = 15:47:29, elapsed time = 01:57:49, memory = 30894.07 (MB), peak = 36094.46 (MB)
+   Total wire length = 815288 um.
+   Total number of vias = 952946.
+   [INFO FLW-0997] All 64915 signal nets with two or more pins keep their detailed wires.
+   [INFO ANT-0002] Found 0 net violations.
 
-The passes after the second take 5 to 12 minutes each on this die, so an incremental route of about
-3,900 nets costs about as much as a third of the whole detailed route (2 h 8 min in route-7): the
-router's passes visit every region of the die whatever the number of unrouted nets.
+The second attempt routed clean after 14 passes in 1 h 58 min, about as long as the whole detailed
+route of route-7 (2 h 8 min): the router's passes visit every region of the die whatever the number of
+unrouted nets, and the later passes took 5 to 12 minutes each. The stage took 3 h 31 min in all
+(19:30 to 23:01 on the session's clock: repair 16 minutes, the stopped attempt 66 minutes, the second
+attempt 2 h 8 min with its loading and fill).
 
-The route was still in its seventh pass when this record was written.
+Sign-off on its database
+------------------------
+
+``make final`` on the repaired database (def split: 0 short ends among 807,962 segments; GDS written),
+then ``signoff run signoff/cni_rx.toml --only slack,electrical -j 4`` (SIGNOFF PARTIAL, 9.5 minutes)
+and ``--only clocks`` in a run of its own:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.089632 ns (at least 0), u_response_port/data_payload[242]$_SDFF_PP0_/QN to mrsp_data[242]; 5 of 486 endpoints miss
+   fail setup/func/SS: -0.11127 ns (at least 0), u_tracker/valid[16]$_SDFFE_PP0P_/QN to u_tracker/g_entry[57].u_gate/u_icg_clone2/ENA; 31 of 37091 endpoints miss
+   fail hold/func/FF: -0.055494 ns (at least 0), u_request_queue/head[1][4]$_DFFE_PP_/QN to u_request_queue/u_low/u_macro/raddr_in[4]; 27 of 37052 endpoints miss
+   fail hold/shift/FF: -0.055494 ns (at least 0), (the same path); 27 of 37053 endpoints miss
+   fail slew/func/SS: 116 pins over; worst u_response_port/_3488_/A 0.6841 ns (at most 0.32)
+   fail capacitance/func/SS: 9 pins over; worst u_response_port/wire11457/Y 33.47 fF (at most 23.04)
+   (clocks: see below)
+
+Against :doc:`signoff-4`: slew misses at SS fell from 452 to 116 and capacitance misses from 25 to 9,
+and the register port's shift hold miss is gone, but setup at SS went from -59.7 ps on 5 endpoints to
+-111.3 ps on 31, the outputs from -59.7 to -89.6 ps, and hold at FF from -24.8 ps on 53 endpoints to
+-55.5 ps on 27. The new hold misses are at the request queue's ``u_low`` SRAM, one of the two SRAM
+clock nets that the clock split gave a buffer (100 and 110 ps of slew at SS): the buffer delays that
+SRAM's clock against its address registers. The setup misses are at tracker gate copy enables whose
+nets the repair did not touch; the 2,498 row-neighbour nets routed again, and the repair's estimate of
+the changed nets (global routes and wire load, -15.0 ps), may both have a part in it, and were not
+separated here.
+
+Decision: the stage is taken out of the sign-off chain (``make final`` reads the flavour-swapped
+database again, as in signoff-4); ``make eco`` stays as a target of its own and writes
+``5_4_eco.odb`` only. Next: keep SRAM clock nets out of the split, route again only the touched nets
+plus the pins that stop the router, and compare the repair's estimate with sign-off path by path before
+another detailed route. The layout picture ``runs/cni_rx_routed.png`` is drawn from this run's final
+database.

@@ -239,12 +239,12 @@ count unless the row says sign-off.
      - 347 new cells, 1,017 nets touched
      - :doc:`eco-3`
    * - eco-4
-     - routed repair as a stage of the sign-off chain on signoff-4's swapped database; detailed route of
-       3,875 nets, second attempt after DRT-1231
-     - -15.0 (repair's estimate)
-     - -15
-     - +5.1 (repair's estimate)
+     - routed repair on signoff-4's swapped database; detailed route of 3,875 nets, second attempt after
+       DRT-1231; sign-off slack and electrical only; taken out of the chain
+     - -111.3 (sign-off, func SS, 31 endpoints; -15.0 on the repair's estimate)
+     - -1,081 inside, -266 at the outputs
+     - -55.5 at FF (sign-off, 27 endpoints)
      - not read
-     - 405 after seven passes, still routing at this record
+     - 0 after 14 passes (second attempt; the first stopped on DRT-1231)
      - 510 new cells, 209 resized or moved
      - :doc:`eco-4`

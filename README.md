@@ -24,15 +24,18 @@ by 59.7 ps at SS on five endpoints, hold by 24.8 ps at FF, the response port's c
 slew and capacitance at the data buffer's hold buffers, and nine cycle-0 differences in the RTL proof.
 `core_clk` misses our own skew and insertion targets (122.7 and 439.3 ps at SS).
 
-Since signoff-4 the routed repair is a stage of the sign-off chain (`make eco`, run eco-4, commit
-`9c8ac95`): buffers for the far sinks of two response port clock leaves and of the gate copy enables,
-slew, capacitance, setup and hold repair at both corners, shift hold at the register port, and a
-detailed route of the 3,875 nets it touched. On the repair's own estimate it leaves setup at -15.0 ps
-(at the output `mreq_valid`) and meets hold with 5.1 ps to spare, in shift too. Its second detailed
-route attempt was in its seventh pass (405 violations left) at this commit. No sign-off run has read
-its database yet, so every sign-off figure below is still signoff-4's.
+A routed repair stage (`make eco`, run eco-4, commit `9c8ac95`) was written and run on signoff-4's
+database: buffers for the far sinks of clock leaves and of the gate copy enables, slew, capacitance,
+setup and hold repair at both corners, shift hold at the register port, and a detailed route of the
+3,875 nets it touched, which ended clean on its second attempt. Sign-off's timing and electrical
+checks on its final database (eco-4, `--only slack,electrical`) found fewer slew and capacitance
+misses (116 and 9 at SS, from 452 and 25) but worse setup (-111.3 ps at SS on 31 endpoints, at a
+tracker gate copy enable) and hold (-55.5 ps at FF on 27 endpoints, at a request queue SRAM whose
+clock net the stage had split). The stage is therefore kept out of the sign-off chain; `make final`
+reads the flavour-swapped database as in signoff-4, whose figures stand below. The layout picture is
+eco-4's final database.
 
-![Routed layout, run route-7](runs/cni_rx_routed.png)
+![Routed layout, run eco-4 (the final database after the routed repair)](runs/cni_rx_routed.png)
 
 ## Targets and results
 
@@ -125,11 +128,15 @@ Open (each miss with its figure in `signoff/pending`):
   of it (this session, not committed) gave 23 `reg_rdata` flops and no other difference in kind. It is
   an RTL change after the freeze, with signoff-3 and signoff-4 as its reason, and needs a whole new run
   from synthesis (about five hours), so it waits for the next whole run.
-- The routed repair (eco-4) has no sign-off figure yet. Its detailed route is slow for its size: the
-  router's passes visit the whole die however few nets are unrouted (5 to 28 minutes a pass on 14
-  threads), and it stopped twice on DRT-1231, a pin without an access point on a register whose nets
-  had kept their wires; the stage now reruns the route with such a pin's nets unrouted (at most three
-  attempts). The repair's own estimate leaves `mreq_valid` at -15.0 ps.
+- The routed repair (eco-4) made sign-off's setup and hold worse: setup -111.3 ps at SS (31 endpoints,
+  `u_tracker/valid[16]` to a tracker gate copy enable; the outputs -89.6 ps at `mrsp_data[242]`), and
+  hold -55.5 ps at FF at the request queue's `u_low` SRAM address, whose clock net the clock split had
+  given a buffer (the split reached two SRAM clock nets at 100 and 110 ps). Next: keep SRAM clock nets
+  out of the split, and route again only the touched nets (the 2,498 row neighbours rerouted here did
+  not prevent the DRT-1231 stop, which came from an untouched register). Its detailed route is slow for
+  its size: the router's passes visit the whole die however few nets are unrouted (5 to 28 minutes a
+  pass on 14 threads, 1 h 58 min for the clean attempt), and it stopped once on DRT-1231; the stage
+  reruns the route with such a pin's nets unrouted (at most three attempts).
 - Mutant survivors 0, 19, 90, 101 and 104 are reachable by no test at the ports (function-2 gives the
   reason for each).
 - CI took 34 minutes on a clean clone of commit `027d4ee` (`.ci/run`, 2,039 s, 92 and 11 failing cases
@@ -154,9 +161,9 @@ four-state X simulation and the lane-to-queue latency measurement with their fai
 delay, clock insertion and skew per domain, SLVT share, utilization, M7 tracks). On this machine it took
 about five hours in route-7: an hour to global routing on eight threads, 2 h 8 min of detailed routing
 on fourteen (`ROUTE_NUM_CORES`), a few minutes for the flavour swaps and fill, about ten for the final
-report and GDS, and 55 minutes of sign-off. The routed repair, since added before the final report,
-took 15 minutes of repair in eco-4, and its detailed route about an hour an attempt (two attempts
-there). It runs outside CI. Its misses stand in `signoff/pending`.
+report and GDS, and 55 minutes of sign-off. The routed repair (`make eco`, outside this chain) took
+3 h 31 min in eco-4: 16 minutes of repair, a route attempt stopped after 66 minutes on DRT-1231, and a
+clean one of 2 h 8 min. It runs outside CI. Its misses stand in `signoff/pending`.
 
 `make handoff` writes the hand-off views into `build/handoff`: GDS, netlist, SPEF, LEF, a Liberty model
 for each of the slow, typical and fast corners (each written in a session of its own), and the SDC of
@@ -165,8 +172,9 @@ the order along each side is set by `flow/pins.tcl`.
 
 Other targets, one for each stage of the flow: `make synth`, `make floorplan`, `make place`,
 `make resize`, `make clock-tree`, `make tree-repair`, `make global-route`, `make route`, `make fill`
-(flavour swaps and fill cells), `make eco-extract` and `make eco` (the routed repair: parasitics in a
-session of their own, then new and resized cells and a detailed route of the touched nets), `make final`,
+(flavour swaps and fill cells), `make eco-extract` and `make eco` (the routed repair, outside the
+sign-off chain: parasitics in a session of their own, then new and resized cells and a detailed route
+of the touched nets), `make final`,
 `make model` (Murphi, outside CI, needs Debian's `rumur`), `make layout-image` and
 `make layout-image-final`.
 
