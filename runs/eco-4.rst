@@ -163,5 +163,5 @@ Decision: the stage is taken out of the sign-off chain (``make final`` reads the
 database again, as in signoff-4); ``make eco`` stays as a target of its own and writes
 ``5_4_eco.odb`` only. Next: keep SRAM clock nets out of the split, route again only the touched nets
 plus the pins that stop the router, and compare the repair's estimate with sign-off path by path before
-another detailed route. The layout picture ``runs/cni_rx_routed.png`` is drawn from this run's final
-database.
+another detailed route. ``runs/cni_rx_eco4.png`` is this run's final database, drawn by ``make
+layout-image-final`` and reduced as in :doc:`route-7`.

@@ -32,10 +32,9 @@ checks on its final database (eco-4, `--only slack,electrical`) found fewer slew
 misses (116 and 9 at SS, from 452 and 25) but worse setup (-111.3 ps at SS on 31 endpoints, at a
 tracker gate copy enable) and hold (-55.5 ps at FF on 27 endpoints, at a request queue SRAM whose
 clock net the stage had split). The stage is therefore kept out of the sign-off chain; `make final`
-reads the flavour-swapped database as in signoff-4, whose figures stand below. The layout picture is
-eco-4's final database.
+reads the flavour-swapped database as in signoff-4, whose figures stand below.
 
-![Routed layout, run eco-4 (the final database after the routed repair)](runs/cni_rx_routed.png)
+![Routed layout, the final database of signoff-4](runs/cni_rx_routed.png)
 
 ## Targets and results
 
