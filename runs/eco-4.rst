@@ -147,10 +147,13 @@ and ``--only clocks`` in a run of its own:
    fail hold/shift/FF: -0.055494 ns (at least 0), (the same path); 27 of 37053 endpoints miss
    fail slew/func/SS: 116 pins over; worst u_response_port/_3488_/A 0.6841 ns (at most 0.32)
    fail capacitance/func/SS: 9 pins over; worst u_response_port/wire11457/Y 33.47 fF (at most 23.04)
-   (clocks: see below)
+   fail port_skew/func/SS/core_clk: 0.093452 ns (at most 0.04705), u_response_port/data_payload[239]$_SDFF_PP0_/CLK at 0.4469, mean 0.3535; 1 of 505 port registers over
+   fail slew/func/TT: 78.622 ps (at most 60), u_response_queue/g_response.g_entry[101].stored_slot[2]$_DFF_P_/CLK; 15 of 17620 pins over
 
 Against :doc:`signoff-4`: slew misses at SS fell from 452 to 116 and capacitance misses from 25 to 9,
-and the register port's shift hold miss is gone, but setup at SS went from -59.7 ps on 5 endpoints to
+the clock slew misses fell from 29 pins at 250 ps to 15 at 78.6 ps (``clocks``, 22.5 minutes), and port
+skew from five registers to one, though that one (``data_payload[239]``) is now 93.5 ps late against
+58.5, and the register port's shift hold miss is gone, but setup at SS went from -59.7 ps on 5 endpoints to
 -111.3 ps on 31, the outputs from -59.7 to -89.6 ps, and hold at FF from -24.8 ps on 53 endpoints to
 -55.5 ps on 27. The new hold misses are at the request queue's ``u_low`` SRAM, one of the two SRAM
 clock nets that the clock split gave a buffer (100 and 110 ps of slew at SS): the buffer delays that
