@@ -68,5 +68,24 @@ for case in tests/cases/def_split_*.def; do
   fi
 done
 
+# Each pin table case spoils the placed database, whose pins are those of the
+# final one, so that the case runs before routing.
+for case in tests/cases/pin_table/*.tcl; do
+  name=pin_table_$(basename "$case" .tcl)
+  log=build/flow/cases/$name.log
+  if $orfs run RUN_SCRIPT="$PWD/scripts/pin_table.tcl" RUN_LOG_NAME_STEM="case_$name" \
+      CHECK_CASE="$PWD/$case" PIN_TABLE_STAGE=3_3_place_gp HANDOFF_DIR="$PWD/build/flow/cases/$name" \
+      PIN_TABLE_RST="$PWD/build/flow/cases/$name/pin_order.rst" > "$log" 2>&1; then
+    echo "FAIL $name: the check passed on a bad input"
+    failed=$((failed + 1))
+  elif grep -q '^FAIL ' "$log"; then
+    echo "PASS $name: $(grep -m1 '^FAIL ' "$log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: the check stopped without a verdict (see $log)"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
