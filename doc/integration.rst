@@ -1,0 +1,747 @@
+cni_rx integration notes
+========================
+
+``cni_rx`` is the receive side of one socket-to-socket coherent link. The SoC places four copies, one per
+link, each as the same hard block of 278.64 x 127.44 um. Four PHY lanes abut it on the south edge, the
+mesh stop sits 0.3 mm to the north, the link transmit block lies to the west, and the register port and
+scan come in from the east. The block routes signals on M2 to M7, leaves a third of the M7 tracks to the
+top, and carries its supply mesh on M8 and M9.
+
+Port behaviour is specified in the cni_rx interface, and the sizes and budgets are derived in the cni_rx
+plan. The views themselves are described in cni_rx hand-off views. Corners are SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+The block is not signed off. The last whole sign-off run, signoff-4, ended SIGNOFF OPEN, and the fixes made
+since have been judged only up to global routing (runs function-5, cts-6 and route-8). Every figure that
+depends on a run stands in a table with the run that made it, and the last section says where a
+``make signoff`` run writes each one, so that the figures can be replaced by those of the release run.
+Figures of paths through an SRAM rest on the typical-only SRAM models and are estimates.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die (outline of the LEF abstract)
+     - 278.64 x 127.44 um, origin at the lower-left corner, long side south (2.19:1)
+   * - Core
+     - 274.32 x 123.12 um, inset 2.16 um on every side
+   * - Orientation checked
+     - R0 only
+   * - Signal layers
+     - M2 to M7, pins on M4 (west and east) and M5 (north and south)
+   * - Supply layers
+     - M8 (horizontal) and M9 (vertical) straps, supply pins on M9
+   * - Free for the top
+     - The 15 reserved M7 stripes (see Routing over the block)
+
+The outline has been fixed since RTL freeze (``CORE_SIZE_UM`` in the flow configuration), so it does not change
+with a run. The ten SRAMs stand in a row flush with the north edge of the core, and the east and west pins
+stay below that row.
+
+Each copy takes its own four PHY lanes on the south edge and its own mesh stop to the north. We have run
+the block in R0 only. A copy mirrored about the vertical axis (MY) reverses the lane order along the south
+edge and moves the reserved M7 stripes, which are not symmetric about the die's centre, so the top would
+need its own PHY lane order and its own mesh link tracks over that copy.
+
+Pins
+----
+
+Every signal pin is a single rectangle that touches the outline, centred on a routing track: 0.024 um
+wide and 0.240 um deep on M5 on the north and south edges, 0.240 um deep and 0.024 um wide on M4 on the
+west and east edges. ``flow/pins.tcl`` places each group evenly over its span and snaps each pin to the
+nearest track, so the steps inside a bus alternate by one track pitch (48 nm on M4 and M5).
+
+The tables below are generated from a final database by ``scripts/pin_table.tcl``, which also writes
+the pin rows as ``build/handoff/cni_rx_pins.csv``. The second table lists every signal pin, one row a pin,
+so no bus is summarized there. The first gives each bus's span and its smallest and largest step as an
+overview only. Pins are ordered by edge (south, north, west, east) and then from the west end (north and
+south edges) or the south end (west and east edges). The script fails, and writes nothing, if a pin has
+no placement, lies off the outline, or sits on a layer outside M2 to M7.
+
+The database is the final one of run eco-4, on the RTL before function-5. The pin positions are set by
+``flow/pins.tcl``, which has not changed since, and the placed database of the current RTL and flow
+(``make place`` at commit ``8aadd75``) gives the same table, pin for pin.
+
+.. include:: pin_order.rst
+
+The supply pins ``VDD`` and ``VSS`` are not in the table. They are the M9 straps described under Power.
+
+Lane ports (south)
+------------------
+
+The four PHY lanes abut the south edge in lane order, lane 0 at the west end and lane 3 at the east end.
+Each lane's pins span about 54 um in the middle of its own quarter of the core, and within the group the
+order is ``rx_clkN``, ``rx_rst_nN``, ``laneN_valid``, then ``laneN_data[0]`` to ``laneN_data[63]`` from
+west to east. Under each group sits the lane's placement region with its capture register, elastic
+buffer and pointer synchronizers.
+
+The lane inputs are timed against the lane's own clock at the pin, because the PHY abuts. Their input
+delay is 400 ps at most and 40 ps at least after the rising edge of ``rx_clkN`` at the block's pin. The
+PHY must therefore launch ``laneN_data`` and ``laneN_valid`` so that they settle within 400 ps of its
+clock edge at our pin and change no earlier than 40 ps after it. The block's share is 999.7 - 400 - 30 = 570 ps from
+the pin to the capture flops. No lane port is timed against ``core_clk``.
+
+Mesh ports (north)
+------------------
+
+The mesh stop sits 0.3 mm north of the block. ``mreq_`` (requests and snoops) takes the west half of the
+north edge, ``mrsp_`` (responses and data) the east half, and ``core_clk`` and ``core_rst_n`` lie between
+them. Both ports are valid/ready on ``core_clk`` with 320 data bits.
+
+Every mesh input and output has a budget of 470 ps outside the block, and the transmit block port
+(west) one of 425 ps. The budgets count from the mean ``core_clk`` arrival at the block's port registers
+(``at_mean_arrival`` in the constraints), not from the clock pin, so the block's clock insertion does
+not come out of them. The block keeps 941 - 470 - 28 = 443 ps for its own side of each mesh path and
+941 - 425 - 28 = 488 ps for each transmit port output, and its port registers must lie within the port
+skew limit of that mean. The minimum delays are 0 ps in both directions.
+
+For the top this means:
+
+- The mesh stop's registers and the transmit block's must be clocked at the same time as the block's
+  port registers, that is, with ``core_clk`` latency at the stop equal to the mean arrival below. The
+  top has the whole 470 ps (425 ps) for the stop's clock-to-output or setup, the 0.3 mm of wire with
+  its repeaters, and its own clock uncertainty.
+- With minimum delays of 0 ps, any lateness of the stop's clock against that mean comes out of the
+  stop's own hold margin, and any earliness comes out of the block's hold margin on ``mreq_ready`` and
+  ``mrsp_ready``. The top must balance within the port skew both ways.
+- Top-level timing should read the hand-off Liberty models, whose clock pins carry the block's insertion,
+  rather than these budgets alone.
+
+.. list-table:: Port timing
+   :header-rows: 1
+   :widths: 28 14 14 30 14
+
+   * - Figure
+     - Limit
+     - SS
+     - Note
+     - Run
+   * - Mesh outputs against 470 ps
+     - slack >= 0
+     - -59.7 ps
+     - ``mrsp_data[175]``, the only failing output. The other outputs meet
+     - signoff-4
+   * - ``mrsp_ready`` into the block
+     - slack >= 0
+     - -59.2 ps
+     - Four response port clock gate enables. The RTL of function-5 takes ``ready`` off every gate
+       enable
+     - signoff-4
+   * - Mesh outputs after the RTL change
+     - slack >= 0
+     - met
+     - Every mesh output meets on the global routes after their repair. Not routed yet
+     - route-8 (A)
+   * - ``mrsp_ready`` and ``mreq_ready`` after the RTL change
+     - slack >= 0
+     - +141.8 ps, +183.9 ps
+     - At global placement, ideal clocks. ``ready`` reaches register inputs only
+     - function-5
+   * - Transmit port outputs against 425 ps
+     - slack >= 0
+     - met
+     - No ``tx_`` output among the failing endpoints
+     - signoff-4
+   * - Lane inputs against 400 ps and 40 ps
+     - slack >= 0
+     - met
+     - No lane clock endpoint among the failing ones, setup or hold
+     - signoff-4
+   * - Port register skew about the mean
+     - 47.05 ps
+     - 58.5 ps
+     - 5 of 505 port registers, the response port's payload
+     - signoff-4
+   * - Mean ``core_clk`` arrival at the port registers
+     -
+     - 353.5 ps
+     - From sign-off's port skew check. Not recorded at FF
+     - eco-4
+
+Transmit block port (west)
+--------------------------
+
+The west edge holds ``tx_credit_return[7:0]``, ``tx_retry_request``, ``tx_retry_sequence[7:0]``,
+``tx_ack_sequence[7:0]`` and ``tx_link_ready``, from south to north in that order, in the lowest 37 um of
+the edge. All of them are outputs from ``core_clk`` registers with the 425 ps budget above, so the
+transmit block must sample them on ``core_clk``, balanced like the mesh stop.
+
+A credit pulse lasts one core cycle and stands for one credit, so the transmit block must count every
+pulse of every bit. It must carry the credit pulses and the link-ready state to the far side in the
+order in which they leave the block, so that no pulse sent after a rise of ``tx_link_ready`` is cleared
+with the old counts.
+
+Register port and scan (east)
+-----------------------------
+
+The east edge holds, from south to north, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr[15:0]``,
+``reg_wdata[31:0]``, ``reg_rdata[31:0]``, then ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]``, all in the lowest 38 um of the edge.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase handshake, asynchronous to ``core_clk``, so the requester may run on
+any clock. Its pins have no setup or hold budget. Every path from an input pin to its first register,
+and from the last register to an output pin, is bounded to 600 ps inside the block instead.
+
+The requester must:
+
+1. Set ``reg_write``, ``reg_addr`` and ``reg_wdata`` no later than it raises ``reg_req``.
+2. Hold all three, and ``reg_req`` high, until it has seen ``reg_ack`` high.
+3. For a read, take ``reg_rdata`` only after it has seen ``reg_ack`` high, through its own
+   synchronizer. ``reg_rdata`` is loaded one core cycle before ``reg_ack`` rises and holds until the
+   next access.
+4. Lower ``reg_req``, and start the next request only after it has seen ``reg_ack`` low.
+
+Inside the block ``reg_req`` passes a two-flop synchronizer, and address, direction and data are
+sampled on the second core edge after the request is first captured, by which time the 600 ps bound has
+let them settle. ``reg_ack`` rises two core cycles after that sample, and a write has taken effect in the
+cycle before. ``reg_ack`` therefore rises four to five core cycles after ``reg_req`` rises at the pin, and
+falls two to three core cycles after ``reg_req`` falls, plus the pin delays. A request raised during core
+reset is held off and served after the reset ends.
+
+Scan
+~~~~
+
+Eight chains, each in one clock domain, so no chain needs a lockup latch:
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 14 18 26 26 16
+
+   * - Chain
+     - Clock
+     - Contents
+     - Flops
+     - Run
+   * - 0 to 3
+     - ``rx_clk0`` to ``rx_clk3``
+     - One lane's rx flops, in the lane's region
+     - 739 each
+     - eco-4 (trace)
+   * - 4 to 7
+     - ``core_clk``
+     - Core flops in four balanced chains
+     - 3,663 each
+     - eco-4 (trace)
+
+Every flop is a scan flop except the twelve reset synchronizer cells, which stay out of the chains.
+ASAP7's scan flop has only an inverted output, so a chain inverts once for each flop, and every chain
+above, being of odd length, inverts. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. The chain
+lengths were traced on the final netlist of eco-4 (17,608 scan flops, all on a chain) with the chain trace
+of ``make scan-shift``, whose own run in signoff-4 recorded no lengths.
+
+During shift the tester (or the top's test controller) must:
+
+- hold ``scan_en`` and ``scan_mode`` high,
+- hold ``core_rst_n`` and every ``rx_rst_nN`` high, because ``scan_mode`` bypasses the reset
+  synchronizers and a reset would clear the chains,
+- run all five clocks at 250 MHz (4.0 ns). The lane chains shift on ``rx_clk0`` to ``rx_clk3``, so the
+  top must replace the PHY's recovered clocks by the test clock in shift.
+
+The chains never cross a clock domain, so the five shift clocks need no phase relation to one another
+and may come from one tester clock. Scan inputs and outputs have half a period (2.0 ns) on each side,
+counted from the mean arrival of their chain's clock (the lane clock for chains 0 to 3, ``core_clk`` for
+the rest and for both enables). The longest chain shifts in about 15 us. ``scan_en`` is also the test
+enable of every clock gate, so every gate is open during shift.
+
+The SRAM inputs are not held during shift, so the SRAM contents do not survive it, and the SRAMs have no
+test access of their own. In functional mode the top must tie ``scan_en`` and ``scan_mode`` low.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 14 40
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``core_clk``
+     - SoC mesh PLL
+     - 941 ps (1.0625 GHz)
+     - 4.0 ns
+     - Everything after the elastic buffers, every SRAM, the mesh, transmit and register sides, chains
+       4 to 7
+   * - ``rx_clk0`` to ``rx_clk3``
+     - PHY CDR, one a lane
+     - 999.7 ps (1.0 GHz, +300 ppm edge)
+     - 4.0 ns
+     - The lane's capture register, elastic buffer, write pointer and lane-side synchronizers, chain N
+
+The five clocks are asynchronous to one another. All four lanes recover the one transmitter clock and
+share its offset of up to +/-300 ppm, but their phases are independent. Setup uncertainty is 28 ps on
+``core_clk`` and 30 ps on each lane clock, hold uncertainty 8 ps.
+
+No clock group separates the clocks in the block's constraints. Each crossing is bounded by
+``set_max_delay 600 -ignore_clock_latency`` with its hold check removed, and these bounds carry the Gray
+bus limits. A top that times the block flat must keep these exceptions and must not declare the five
+clocks as asynchronous clock groups over the block's cells, since that would drop the bounds.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Insertion is the latest rising arrival at any register or SRAM clock pin from the block's clock pin, and
+skew is the spread of the late arrivals over the domain (``scripts/targets/clock_tree.tcl``). The
+targets are 350 ps of insertion and 80 ps of skew in every domain.
+
+.. list-table:: Clock insertion and skew
+   :header-rows: 1
+   :widths: 18 14 14 14 14 26
+
+   * - Clock
+     - SS insertion
+     - SS skew
+     - FF insertion
+     - FF skew
+     - Run
+   * - ``core_clk``
+     - 439.3 ps
+     - 122.7 ps
+     - 291.5 ps
+     - 101.3 ps
+     - signoff-4
+   * - ``rx_clk0``
+     - 197.1 ps
+     - 33.7 ps
+     - 117.7 ps
+     - 21.1 ps
+     - eco-4 (targets)
+   * - ``rx_clk1``
+     - 210.1 ps
+     - 38.4 ps
+     - 123.8 ps
+     - 23.7 ps
+     - eco-4 (targets)
+   * - ``rx_clk2``
+     - 199.9 ps
+     - 14.9 ps
+     - 118.9 ps
+     - 9.7 ps
+     - eco-4 (targets)
+   * - ``rx_clk3``
+     - 197.3 ps
+     - 29.5 ps
+     - 116.5 ps
+     - 17.1 ps
+     - eco-4 (targets)
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 197.1 to 210.1 ps
+     - 14.9 to 38.7 ps
+     - not recorded
+     - not recorded
+     - signoff-4
+
+Figures marked eco-4 (targets) were measured for these notes, because signoff-4 recorded the lane clocks
+and the Gray buses as ranges only. They come from ``make targets-clocks`` and ``make targets-gray`` on the
+final database of eco-4, with the flow's own extraction (``6_final.spef``) read for both corners where
+signoff-4 read sign-off's. The lane clock insertion at SS equals signoff-4's range, and the Gray bus
+figures lie within 1.2 ps of its ranges. ``core_clk`` reads
+475.0 ps and 157.5 ps at SS, 304.1 ps and 113.3 ps at FF on that database, worse than in signoff-4,
+because the routed repair of eco-4 put buffers on two SRAM clock nets and three clock leaves. Its
+``core_clk`` figures are therefore not used.
+
+For the mesh stop and the transmit block, the figure to balance against is the mean ``core_clk``
+arrival at the port registers (353.5 ps at SS in eco-4, in the port timing table), not the insertion.
+The hand-off Liberty models carry the minimum and maximum insertion of each clock pin for the top's
+timing.
+
+The flow now builds a clock structure of its own (run cts-6), which has not yet been routed. On the global
+routes right after the tree it read 313.3 to 404.5 ps on ``core_clk`` at SS (skew 91.1 ps) and 201.9 to
+277.0 ps at FF (skew 75.0 ps), and 151.7 to 169.6 ps of insertion on the lane clocks at SS. The release
+figures will therefore differ from those above, and ``core_clk`` insertion and skew at SS remain above
+their targets there.
+
+Gray buses
+----------
+
+The only Gray-coded buses are the four lane write pointers, 5 bits each (pointers count modulo 20 at
+``ELASTIC_DEPTH`` = 10), from each lane's ``rx_clkN`` into ``core_clk``. Each runs inside its lane's
+placement region, from the write pointer register to the first flop of a two-flop synchronizer, and no
+Gray bus crosses the block's boundary. Skew is the spread of the arrivals at the first synchronizer flops
+of one bus, taken against each flop's own clock, and delay runs from the launch flop's clock pin to the D
+pin (``scripts/targets/gray_bus.tcl``).
+
+The limits are 120 ps of skew and 600 ps of delay for every bus at both corners.
+
+.. list-table:: Gray buses
+   :header-rows: 1
+   :widths: 26 12 12 12 12 26
+
+   * - Bus (``g_pointer_sync`` of)
+     - SS skew
+     - SS delay
+     - FF skew
+     - FF delay
+     - Run
+   * - ``g_lane[0].u_front_end``
+     - 63.3 ps
+     - 139.8 ps
+     - 30.1 ps
+     - 70.7 ps
+     - eco-4 (targets)
+   * - ``g_lane[1].u_front_end``
+     - 46.7 ps
+     - 94.2 ps
+     - 24.2 ps
+     - 48.3 ps
+     - eco-4 (targets)
+   * - ``g_lane[2].u_front_end``
+     - 109.7 ps
+     - 93.9 ps
+     - 73.1 ps
+     - 48.5 ps
+     - eco-4 (targets)
+   * - ``g_lane[3].u_front_end``
+     - 61.0 ps
+     - 105.7 ps
+     - 34.7 ps
+     - 54.9 ps
+     - eco-4 (targets)
+   * - The four buses
+     - 46.8 to 108.5 ps
+     - 94.2 to 139.8 ps
+     - 24.2 to 72.3 ps
+     - 48.3 to 70.7 ps
+     - signoff-4
+
+No pointer runs from the core back to a lane. A lane never stalls, and overflow is judged in the core
+from the synchronized write pointer, because a returned read pointer would arrive up to three entries
+late and stop the link from about two lane cycles of skew. The lane needs nothing from the core but the
+flush request, a single level signal through its own synchronizer, so a returned pointer would drive
+nothing. The Gray bus script counts the buses and would report a fifth.
+
+Resets
+------
+
+Each reset is active low, asserts asynchronously and releases through its own reset synchronizer (two
+DFFASRHQNx1 cells) into its domain, whose flops all use a synchronous reset. The raw reset pins are
+bounded to 600 ps to their synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - Effect
+     - Ports
+   * - ``core_rst_n``
+     - Clears the queues, tracker, data buffer state, credits, sequence and registers, and starts a flush
+       of every lane buffer. The core leaves reset two core cycles after release, whatever the lanes do.
+       A lane stays out of alignment until its own domain acknowledges the flush
+     - ``mreq_valid``, ``mrsp_valid``, ``reg_ack``, ``tx_credit_return``, ``tx_retry_request`` and
+       ``tx_link_ready`` low. No mesh ``ready`` and no ``reg_req`` is taken
+   * - ``rx_rst_nN``
+     - Lane N stops writing and drops its words. The core drops alignment on every lane, discards any
+       partial flit, flushes lane N and asks for a retry of the expected sequence unless one is
+       outstanding. Queues, tracker, credits and registers are untouched
+     - Lane N's words are not taken
+
+After a core reset ``tx_link_ready`` stays low for at least 512 core cycles (482 ns) and then rises,
+since the block is empty and the link enabled. Every credit limit is then returned as credits, one pulse
+a cycle per credit type, and the block waits for a replay start with sequence 0.
+
+The block needs no order between its own resets. Either reset may be asserted and released alone at any
+time, including in mid-traffic, and any port access in the first cycle after a reset ends is taken as in
+any other cycle. The top must still keep these conditions and this order at power-up and after each reset:
+
+1. ``scan_en`` and ``scan_mode`` are low before any reset is released, because ``scan_mode`` bypasses the
+   synchronizers.
+2. ``core_clk`` runs while ``core_rst_n`` is released, and each ``rx_clkN`` runs and is stable (the PHY's
+   CDR has locked) before ``rx_rst_nN`` is released. The PHY must hold its lane's reset low while its
+   recovered clock is unstable, because the lane's flops and its Gray pointer run on that clock.
+3. The transmit block is out of reset and counting ``tx_credit_return`` before ``tx_link_ready`` rises,
+   at least 512 core cycles after ``core_rst_n`` is released. A credit pulse that it misses is lost to
+   the transmitter until the next link restart. Releasing the transmit block no later than
+   ``core_rst_n`` meets this.
+4. The mesh stop is out of reset before the link carries traffic, and holds ``mreq_ready`` and
+   ``mrsp_ready`` low while it is in reset. Releasing it no later than ``core_rst_n`` meets this.
+
+A lane whose recovered clock has not started yet stays in its flush, which ``LINK_STATUS[6:3]`` shows,
+and holds the link out of alignment. Nothing else waits for it.
+
+Power
+-----
+
+The top connects to the block's M9 straps, which are the block's supply pins. M8 straps below them run
+horizontally, and M6 and M8 are joined through M7 straps in the block's own two thirds of the M7 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Straps
+   * - M9 (vertical)
+     - 2 um wide, each rail every 6 um over the core height (y = 2.151 to 125.289 um). VSS at
+       x = 2.16 + 6k um and VDD at x = 5.16 + 6k um (left edges, k = 0 to 45), 46 straps of each
+   * - M8 (horizontal)
+     - 2 um wide, each rail every 6 um across the core. VSS at y = 2.16 + 6k um (k = 0 to 20) and VDD
+       at y = 5.16 + 6k um (k = 0 to 19)
+   * - M7 (vertical)
+     - 0.544 um wide, three VDD and VSS pairs in each 18.576 um period, in the block's two thirds only.
+       They join M6 to M8 and are not for the top
+
+These straps are drawn by ``flow/pdn.tcl`` from the outline and do not change with a run. The
+positions above are read from the final database of eco-4.
+
+The static drop was computed with the supply fed at fixed points on the M9 straps
+(``signoff/power_sources.toml``, written by ``scripts/bump_sources.tcl``). We assumed a flip-chip bump
+array with a bump of each rail every 50 um in x and y, the VDD and VSS arrays offset by 25 um, anchored at
+the die's lower-left corner, and a bump pad of 16 um. Each bump feeds every M9 strap of its rail under its
+pad. This gives VDD bumps at x = 25, 75, ... 275 um and y = 25, 75, 125 um (18 bumps, 45 points) and VSS
+bumps at x = 50, 100, ... 250 um and y = 50, 100 um (10 bumps, 28 points). The requirements give no bump
+map, so the top must either feed the block at these points or have the drop computed again from its
+own.
+
+.. list-table:: Power and drop
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Value
+     - Run
+   * - Static drop, VDD
+     - 3% of 0.7 V
+     - 1.99%
+     - signoff-4
+   * - Static drop, VSS
+     - 3% of 0.7 V
+     - 2.84%, at the request queue's register file
+     - signoff-4
+   * - Power on the sustained workload at TT
+     -
+     - 117.9 mW
+     - signoff-4
+   * - Of it in the ten SRAMs
+     -
+     - 85.3 mW
+     - signoff-4
+   * - SRAM power assumed by the requirements
+     -
+     - 5 mW per ``fakeram_256x128`` and 3 mW per ``fakeregfile_128x64``, 38 mW for the ten
+     - requirements
+   * - SRAM power counted by sign-off (Liberty power plus the assumption)
+     -
+     - 8.86 mW per register file, 8.04 mW per bank
+     - signoff-2
+
+The block's drop is measured from ideal sources at those points, so the drop of the top's grid and bumps
+adds to it. The 3% limit must be shared between the block and the top, and with 2.84% on VSS the block
+leaves the top almost nothing of it. The share has not been set. The SRAM figures are the
+requirements' assumption, not models of the macros, so the macro share of the power and the drop near the
+north row are estimates.
+
+Routing over the block
+----------------------
+
+The top may route over the block only on M7, and only in the 15 reserved stripes, which run the full
+height of the die. The block keeps every signal wire and every power shape on M7 out of them, and the LEF
+abstract leaves them open while it blocks every other layer in use. M7 is vertical, so mesh links can
+cross the block from north to south only, over any of the stripes. Nothing can cross from east to west
+above M6, because M8 and M9 carry the supply.
+
+.. list-table:: Reserved M7 stripes
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Value
+     - Source
+   * - Stripes
+     - 15, one about every 18.58 um (the die width over 15, on the track grid), the first at the west
+       edge. Each is 6.208 um wide, the first 6.192 um where the die edge cuts it
+     - ``flow/floorplan.tcl``
+   * - Reserved tracks
+     - 97 M7 tracks in each stripe (pitch 64 nm), 1,455 of the 4,354 tracks (33.4%)
+     - ``flow/floorplan.tcl``
+   * - Block's M7 use of its own two thirds
+     - 41.96% of the tracks, none in the reserved third
+     - signoff-4
+
+The stripes lie at the same x positions in every copy placed in R0. They are read from the final database
+of eco-4 and follow from the outline alone.
+
+.. list-table:: Stripe positions (um from the die's west edge)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Stripe
+     - From x
+     - To x
+     - First track
+     - Last track
+   * - 0
+     - 0.000
+     - 6.192
+     - 0.016
+     - 6.160
+   * - 1
+     - 18.608
+     - 24.816
+     - 18.640
+     - 24.784
+   * - 2
+     - 37.168
+     - 43.376
+     - 37.200
+     - 43.344
+   * - 3
+     - 55.728
+     - 61.936
+     - 55.760
+     - 61.904
+   * - 4
+     - 74.288
+     - 80.496
+     - 74.320
+     - 80.464
+   * - 5
+     - 92.848
+     - 99.056
+     - 92.880
+     - 99.024
+   * - 6
+     - 111.472
+     - 117.680
+     - 111.504
+     - 117.648
+   * - 7
+     - 130.032
+     - 136.240
+     - 130.064
+     - 136.208
+   * - 8
+     - 148.592
+     - 154.800
+     - 148.624
+     - 154.768
+   * - 9
+     - 167.152
+     - 173.360
+     - 167.184
+     - 173.328
+   * - 10
+     - 185.776
+     - 191.984
+     - 185.808
+     - 191.952
+   * - 11
+     - 204.336
+     - 210.544
+     - 204.368
+     - 210.512
+   * - 12
+     - 222.896
+     - 229.104
+     - 222.928
+     - 229.072
+   * - 13
+     - 241.456
+     - 247.664
+     - 241.488
+     - 247.632
+   * - 14
+     - 260.080
+     - 266.288
+     - 260.112
+     - 266.256
+
+Estimates and open items
+------------------------
+
+Estimates:
+
+- Every timing figure on a path through an SRAM, because the macros have a typical view only. Sign-off
+  derates them by 10% on top of the 5% of the cells, and the hand-off models give every corner the same
+  SRAM view.
+- The SRAM power, taken from the requirements' assumption of 5 and 3 mW a macro.
+- The supply points of the drop figure, which rest on an assumed bump array.
+- The figures from global routes (route-8, cts-6), which have no detailed route behind them.
+
+Open:
+
+- The block is not signed off. signoff-4 is the last whole run, and its open checks (setup and hold,
+  port skew and clock slew, slew and capacitance, the RTL proof) stand in ``signoff/pending``. The RTL and
+  flow fixes for them are judged at global routing only.
+- ``core_clk`` misses its insertion and skew targets (signoff-4, and cts-6 at SS on the global routes).
+- No detailed route, sign-off, scan shift or hand-off view has been made of the current RTL. The figures
+  in these notes come from the RTL before function-5.
+- The mean ``core_clk`` arrival at the port registers is recorded at SS only (eco-4), and there is no
+  figure of it at FF.
+- signoff-4 recorded the Gray buses and the lane clocks as ranges only. The figures of each bus and
+  each lane clock here are from eco-4's database and the flow's extraction, not from sign-off's.
+- The share of the 3% drop limit between the block and the top is not set, and no bump map of the SoC
+  has been given.
+- The hand-off models cover the functional mode only. There is no model of the shift mode, no capture
+  mode constraints and no test patterns.
+- The block has been checked in R0 only.
+- ``func.sdc`` and ``shift.sdc`` read the port budget helper of the sign-off installation, so they load
+  only where it is installed.
+
+Sources of the figures
+----------------------
+
+A ``make signoff`` run from a clean checkout writes every figure above. When a release run replaces these
+figures, each comes from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Figures
+     - Where in these notes
+     - Written by a ``make signoff`` run to
+   * - Pin positions, layers and groups
+     - Pin order (included)
+     - ``doc/pin_order.rst`` and ``build/handoff/cni_rx_pins.csv``, from ``scripts/pin_table.tcl`` in
+       ``make handoff`` once its Makefile line is in
+   * - Port slack: mesh outputs, ``ready`` inputs, ``tx_`` outputs, lane inputs
+     - Port timing
+     - ``build/signoff/cni_rx/report.json``, check ``slack`` (items ``setup``, ``output_setup`` and
+       ``hold`` by mode and corner)
+   * - Port register skew and the mean ``core_clk`` arrival
+     - Port timing
+     - ``report.json``, check ``clocks``, item ``port_skew/func/SS/core_clk``
+   * - Clock insertion and skew of each clock
+     - Clock insertion and skew
+     - ``build/targets/targets.txt`` (``clock_insertion_ps`` and ``clock_skew_ps`` by clock and corner),
+       with the sinks in ``build/targets/logs/asap7/cni_rx/base/clock_tree_slow.log`` and
+       ``clock_tree_fast.log``
+   * - Gray bus skew and delay
+     - Gray buses
+     - ``build/targets/targets.txt`` (``gray_skew_ps`` and ``gray_delay_ps`` by bus and corner), each
+       bit in ``gray_bus_slow.log`` and ``gray_bus_fast.log`` beside the clock logs
+   * - Scan chain lengths
+     - Scan chains
+     - ``build/sim/scan_shift/run/trace.log`` (one ``chain`` line each), also in ``build/own_checks.log``
+   * - Static drop of each rail
+     - Power and drop
+     - ``report.json``, check ``ir``
+   * - Power on the workload and in the SRAMs
+     - Power and drop
+     - ``report.json``, check ``power``. With ``SIGNOFF_ARGS=--record`` the total is also ``power_mw``
+       in ``runs/signoff.csv``
+   * - M7 use of the block
+     - Reserved M7 stripes
+     - ``build/targets/targets.txt`` (``m7_block_track_pct``, ``m7_reserved_tracks_with_signal``)
+   * - Clock insertion carried by the timing models
+     - Insertion delay (text)
+     - ``build/handoff/cni_rx_slow.lib`` and ``cni_rx_fast.lib``
+   * - Verdict and open checks
+     - Introduction, Estimates and open items
+     - The last line of the sign-off run and ``report.json``, and the rows of ``signoff/pending``
+
+The outline, the pin positions, the supply straps and the M7 stripes are set by the flow scripts and
+change only with them. The figures from global routes (route-8, cts-6) have no counterpart in a sign-off
+run and fall away once a routed run of the current RTL replaces them.
