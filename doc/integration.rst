@@ -11,9 +11,9 @@ Port behaviour is specified in the cni_rx interface, and the sizes and budgets a
 plan. The views themselves are described in cni_rx hand-off views. Corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The block is not signed off. The last whole sign-off run, signoff-4, ended SIGNOFF OPEN, and the fixes made
-since have been judged only up to global routing (runs function-5, cts-6 and route-8). Every figure that
-depends on a run stands in a table with the run that made it, and the last section says where a
+The block is not signed off. The last whole sign-off run, signoff-4, ended SIGNOFF OPEN, and the fixes
+made since have been judged only up to global routing (runs function-5, cts-6 and route-8). Every figure
+that depends on a run stands in a table with the run that made it, and the last section says where a
 ``make signoff`` run writes each one, so that the figures can be replaced by those of the release run.
 Figures of paths through an SRAM rest on the typical-only SRAM models and are estimates.
 
@@ -39,14 +39,14 @@ Outline
    * - Free for the top
      - The 15 reserved M7 stripes (see Routing over the block)
 
-The outline has been fixed since RTL freeze (``CORE_SIZE_UM`` in the flow configuration), so it does not change
-with a run. The ten SRAMs stand in a row flush with the north edge of the core, and the east and west pins
-stay below that row.
+The outline has been fixed since RTL freeze (``CORE_SIZE_UM`` in the flow configuration), so it does not
+change with a run. The ten SRAMs stand in a row flush with the north edge of the core, and the east and
+west pins stay below that row.
 
 Each copy takes its own four PHY lanes on the south edge and its own mesh stop to the north. We have run
-the block in R0 only. A copy mirrored about the vertical axis (MY) reverses the lane order along the south
-edge and moves the reserved M7 stripes, which are not symmetric about the die's centre, so the top would
-need its own PHY lane order and its own mesh link tracks over that copy.
+the block in R0 only. A copy mirrored about the vertical axis (MY) reverses the lane order along the
+south edge and moves the reserved M7 stripes, which are not symmetric about the die's centre, so the top
+would need its own PHY lane order and its own mesh link tracks over that copy.
 
 Pins
 ----
@@ -56,9 +56,9 @@ wide and 0.240 um deep on M5 on the north and south edges, 0.240 um deep and 0.0
 west and east edges. ``flow/pins.tcl`` places each group evenly over its span and snaps each pin to the
 nearest track, so the steps inside a bus alternate by one track pitch (48 nm on M4 and M5).
 
-The tables below are generated from a final database by ``scripts/pin_table.tcl``, which also writes
-the pin rows as ``build/handoff/cni_rx_pins.csv``. The second table lists every signal pin, one row a pin,
-so no bus is summarized there. The first gives each bus's span and its smallest and largest step as an
+The tables below are generated from a final database by ``scripts/pin_table.tcl``, which also writes the
+pin rows as ``build/handoff/cni_rx_pins.csv``. The second table lists every signal pin, one row a pin, so
+no bus is summarized there. The first gives each bus's span and its smallest and largest step as an
 overview only. Pins are ordered by edge (south, north, west, east) and then from the west end (north and
 south edges) or the south end (west and east edges). The script fails, and writes nothing, if a pin has
 no placement, lies off the outline, or sits on a layer outside M2 to M7.
@@ -83,8 +83,8 @@ buffer and pointer synchronizers.
 The lane inputs are timed against the lane's own clock at the pin, because the PHY abuts. Their input
 delay is 400 ps at most and 40 ps at least after the rising edge of ``rx_clkN`` at the block's pin. The
 PHY must therefore launch ``laneN_data`` and ``laneN_valid`` so that they settle within 400 ps of its
-clock edge at our pin and change no earlier than 40 ps after it. The block's share is 999.7 - 400 - 30 = 570 ps from
-the pin to the capture flops. No lane port is timed against ``core_clk``.
+clock edge at our pin and change no earlier than 40 ps after it. The block's share is
+999.7 - 400 - 30 = 570 ps from the pin to the capture flops. No lane port is timed against ``core_clk``.
 
 Mesh ports (north)
 ------------------
@@ -199,10 +199,10 @@ The requester must:
    next access.
 4. Lower ``reg_req``, and start the next request only after it has seen ``reg_ack`` low.
 
-Inside the block ``reg_req`` passes a two-flop synchronizer, and address, direction and data are
-sampled on the second core edge after the request is first captured, by which time the 600 ps bound has
-let them settle. ``reg_ack`` rises two core cycles after that sample, and a write has taken effect in the
-cycle before. ``reg_ack`` therefore rises four to five core cycles after ``reg_req`` rises at the pin, and
+Inside the block ``reg_req`` passes a two-flop synchronizer, and address, direction and data are sampled
+on the second core edge after the request is first captured, by which time the 600 ps bound has let them
+settle. ``reg_ack`` rises two core cycles after that sample, and a write has taken effect in the cycle
+before. ``reg_ack`` therefore rises four to five core cycles after ``reg_req`` rises at the pin, and
 falls two to three core cycles after ``reg_req`` falls, plus the pin delays. A request raised during core
 reset is held off and served after the reset ends.
 
@@ -234,8 +234,8 @@ Eight chains, each in one clock domain, so no chain needs a lockup latch:
 Every flop is a scan flop except the twelve reset synchronizer cells, which stay out of the chains.
 ASAP7's scan flop has only an inverted output, so a chain inverts once for each flop, and every chain
 above, being of odd length, inverts. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. The chain
-lengths were traced on the final netlist of eco-4 (17,608 scan flops, all on a chain) with the chain trace
-of ``make scan-shift``, whose own run in signoff-4 recorded no lengths.
+lengths were traced on the final netlist of eco-4 (17,608 scan flops, all on a chain) with the chain
+trace of ``make scan-shift``, whose own run in signoff-4 recorded no lengths.
 
 During shift the tester (or the top's test controller) must:
 
@@ -291,7 +291,8 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 Insertion is the latest rising arrival at any register or SRAM clock pin from the block's clock pin, and
-skew is the spread of the late arrivals over the domain (``scripts/targets/clock_tree.tcl``). The
+skew is the larger of the spreads of the late and of the early arrivals over the domain
+(``scripts/targets/clock_tree.tcl``). The
 targets are 350 ps of insertion and 80 ps of skew in every domain.
 
 .. list-table:: Clock insertion and skew
@@ -342,24 +343,23 @@ targets are 350 ps of insertion and 80 ps of skew in every domain.
      - signoff-4
 
 Figures marked eco-4 (targets) were measured for these notes, because signoff-4 recorded the lane clocks
-and the Gray buses as ranges only. They come from ``make targets-clocks`` and ``make targets-gray`` on the
-final database of eco-4, with the flow's own extraction (``6_final.spef``) read for both corners where
-signoff-4 read sign-off's. The lane clock insertion at SS equals signoff-4's range, and the Gray bus
-figures lie within 1.2 ps of its ranges. ``core_clk`` reads
-475.0 ps and 157.5 ps at SS, 304.1 ps and 113.3 ps at FF on that database, worse than in signoff-4,
-because the routed repair of eco-4 put buffers on two SRAM clock nets and three clock leaves. Its
-``core_clk`` figures are therefore not used.
+and the Gray buses as ranges only. They come from ``make targets-clocks`` and ``make targets-gray`` on
+the final database of eco-4, with the flow's own extraction (``6_final.spef``) read for both corners
+where signoff-4 read sign-off's. The lane clock insertion at SS equals signoff-4's range, and the Gray
+bus figures lie within 1.2 ps of its ranges. ``core_clk`` reads 475.0 ps and 157.5 ps at SS, 304.1 ps and
+113.3 ps at FF on that database, worse than in signoff-4, because the routed repair of eco-4 put buffers
+on two SRAM clock nets and three clock leaves. Its ``core_clk`` figures are therefore not used.
 
 For the mesh stop and the transmit block, the figure to balance against is the mean ``core_clk``
 arrival at the port registers (353.5 ps at SS in eco-4, in the port timing table), not the insertion.
 The hand-off Liberty models carry the minimum and maximum insertion of each clock pin for the top's
 timing.
 
-The flow now builds a clock structure of its own (run cts-6), which has not yet been routed. On the global
-routes right after the tree it read 313.3 to 404.5 ps on ``core_clk`` at SS (skew 91.1 ps) and 201.9 to
-277.0 ps at FF (skew 75.0 ps), and 151.7 to 169.6 ps of insertion on the lane clocks at SS. The release
-figures will therefore differ from those above, and ``core_clk`` insertion and skew at SS remain above
-their targets there.
+The flow now builds a clock structure of its own (run cts-6), which has not yet been routed. On the
+global routes right after the tree it read 313.3 to 404.5 ps on ``core_clk`` at SS (skew 91.1 ps) and
+201.9 to 277.0 ps at FF (skew 75.0 ps), and 151.7 to 169.6 ps of insertion on the lane clocks at SS. The
+release figures will therefore differ from those above, and ``core_clk`` insertion and skew at SS remain
+above their targets there.
 
 Gray buses
 ----------
@@ -452,7 +452,8 @@ a cycle per credit type, and the block waits for a replay start with sequence 0.
 
 The block needs no order between its own resets. Either reset may be asserted and released alone at any
 time, including in mid-traffic, and any port access in the first cycle after a reset ends is taken as in
-any other cycle. The top must still keep these conditions and this order at power-up and after each reset:
+any other cycle. The top must still keep these conditions and this order at power-up and after each
+reset:
 
 1. ``scan_en`` and ``scan_mode`` are low before any reset is released, because ``scan_mode`` bypasses the
    synchronizers.
@@ -496,11 +497,11 @@ positions above are read from the final database of eco-4.
 
 The static drop was computed with the supply fed at fixed points on the M9 straps
 (``signoff/power_sources.toml``, written by ``scripts/bump_sources.tcl``). We assumed a flip-chip bump
-array with a bump of each rail every 50 um in x and y, the VDD and VSS arrays offset by 25 um, anchored at
-the die's lower-left corner, and a bump pad of 16 um. Each bump feeds every M9 strap of its rail under its
-pad. This gives VDD bumps at x = 25, 75, ... 275 um and y = 25, 75, 125 um (18 bumps, 45 points) and VSS
-bumps at x = 50, 100, ... 250 um and y = 50, 100 um (10 bumps, 28 points). The requirements give no bump
-map, so the top must either feed the block at these points or have the drop computed again from its
+array with a bump of each rail every 50 um in x and y, the VDD and VSS arrays offset by 25 um, anchored
+at the die's lower-left corner, and a bump pad of 16 um. Each bump feeds every M9 strap of its rail under
+its pad. This gives VDD bumps at x = 25, 75, ... 275 um and y = 25, 75, 125 um (18 bumps, 45 points) and
+VSS bumps at x = 50, 100, ... 250 um and y = 50, 100 um (10 bumps, 28 points). The requirements give no
+bump map, so the top must either feed the block at these points or have the drop computed again from its
 own.
 
 .. list-table:: Power and drop
@@ -712,7 +713,8 @@ figures, each comes from:
        ``hold`` by mode and corner)
    * - Port register skew and the mean ``core_clk`` arrival
      - Port timing
-     - ``report.json``, check ``clocks``, item ``port_skew/func/SS/core_clk``
+     - ``report.json``, check ``clocks``, item ``port_skew/func/SS/core_clk``, whose detail gave the
+       mean arrival in eco-4
    * - Clock insertion and skew of each clock
      - Clock insertion and skew
      - ``build/targets/targets.txt`` (``clock_insertion_ps`` and ``clock_skew_ps`` by clock and corner),
