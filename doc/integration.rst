@@ -687,8 +687,8 @@ Open:
 - The hand-off models cover the functional mode only. There is no model of the shift mode, no capture
   mode constraints and no test patterns.
 - The block has been checked in R0 only.
-- ``func.sdc`` and ``shift.sdc`` read the port budget helper of the sign-off installation, so they load
-  only where it is installed.
+- ``func.sdc`` and ``shift.sdc`` source the port budget procedures of the sign-off installation
+  (``at_mean_arrival``), so they load only where it is installed.
 
 Sources of the figures
 ----------------------
