@@ -6,6 +6,29 @@ Function runs on the RTL are recorded apart: :doc:`function-1` (bench and mutant
 buffer change after the freeze) and :doc:`function-5` (the mesh port, register port and limit write
 changes after signoff-4).
 
+Runs up to route-3 are on the frozen RTL of commit ``e1aff3b``. Route-4 to signoff-4, and function-4,
+are on the data buffer change (commit ``5b91c8b``). Function-5, route-8 and cts-6's trial h are on the
+RTL of commit ``c94f3c7``.
+
+Two checks were also run alone on commit ``8aadd75``, whose RTL and testbench are those of function-5,
+for the README's figures. The testbench's ``+test=skew`` with ``+verbose`` (Verilator 5.046, one thread)
+passed:
+
+.. code-block:: text
+
+   5560.9 ns traffic at +300 ppm with four cycles of skew: 5000 flits in 5013.5 ns, 0 idle for credits, 0 for the window
+   12614.6 ns traffic at -300 ppm with four cycles of skew: 5000 flits in 5017.3 ns, 0 idle for credits, 0 for the window
+   receiver: messages 7767 beats 11601 retries 2 link rises 1 discarded 0
+   BENCH PASS
+
+``make latency`` gave the same 9 to 10 cycles as function-4:
+
+.. code-block:: text
+
+   lane pin to header queue write over 48 trials: 9 to 10 cycles from the first core edge
+   phase from the pins to the first core edge: 0.03 to 0.99 cycles, worst total 10.08 cycles
+   LATENCY PASS limit 15
+
 Every run that decided something, newest last. Setup slack is on ``core_clk`` at the slow corner with scan
 flops, clock gates, 5% OCV and uncertainty, from the flow's own timing at that stage (propagated clocks
 from the tree on). Hold is the worst hold slack over both corners. DRC is the detailed router's own
@@ -279,3 +302,15 @@ count unless the row says sign-off.
      - not routed
      - A: 6 slew and 0 capacitance violators at SS after the repair; 978,557 um of wire (B 1,085,566)
      - :doc:`route-8`
+
+Build and CI times
+------------------
+
+``make signoff`` took about five hours on this machine in route-7 and signoff-3: an hour from synthesis
+to the end of global routing on eight threads, 2 h 8 min of detailed routing on fourteen, a few minutes
+for the flavour swaps and fill cells, about ten minutes for the final report and GDS, and 55 minutes of
+sign-off. ``make eco`` took 3 h 31 min in eco-4, outside that chain.
+
+``.ci/run`` on a clean clone took 36 minutes at commit ``545f2f4`` (2,147 s) and 34 minutes at commit
+``027d4ee`` (2,039 s, 92 and 11 failing cases seen to fail). Synthesis and timing-driven global
+placement take about 25 minutes of it, beside the function checks, so CI stays above its 20-minute aim.

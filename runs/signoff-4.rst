@@ -85,7 +85,9 @@ targets`` gave the same figures as in signoff-3, line for line for the Gray buse
    TARGET m7_reserved_tracks_with_signal 0 0 PASS
 
 Every lane clock passes (insertion 197.1 to 210.1 ps and skew 14.9 to 38.7 ps at SS), and the four Gray
-buses pass at both corners.
+buses pass at both corners: skew 46.8 to 108.5 ps at SS and 24.2 to 72.3 ps at FF, delay 94.2 to
+139.8 ps at SS and 48.3 to 70.7 ps at FF. Only these ranges were kept, not each bus's line. The
+signoff-3 record gives 54.9 ps as the largest delay at FF, against 70.7 ps here.
 
 The layout picture ``runs/cni_rx_routed.png`` is drawn from this run's final database by ``make
 layout-image-final`` and reduced as in :doc:`route-7`.
