@@ -6,197 +6,204 @@ are aligned, descrambled and CRC-checked into 256-bit flits at one flit per `cor
 (1.0625 GHz at SS). Headers go to three header queues in six two-port SRAMs, line data to a
 256-line buffer in four single-port SRAMs, and messages leave on two 320-bit valid/ready ports to the
 mesh stop. Credits, retry requests and the acknowledgement go back to the link transmit block.
+The block is not signed off (see Status).
 
-The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, outcomes) and
-[doc/plan.rst](doc/plan.rst) (sizes, margins, clocking, floorplan). The design review table is
-[doc/design_review.rst](doc/design_review.rst), and every run that decided something is in
-[runs/](runs/index.rst). The hand-off views are described in [doc/handoff.rst](doc/handoff.rst).
+<img src="runs/cni_rx_routed.png" width="480" alt="Routed layout of cni_rx, final database of signoff-4">
 
-**The design is not signed off.** The last whole sign-off run (signoff-4, commit `2a1927e`, on the RTL
-before function-5) ends SIGNOFF OPEN: 24 checks pass, among them routing, DRC, LVS, the drop (2.84%),
-power and the gate-level simulation (20 of 20), and the four that fail are on the pending list: setup by
-59.7 ps at SS on five endpoints, hold by 24.8 ps at FF, the response port's clock slew and port skew,
-slew and capacitance at the data buffer's hold buffers, and nine cycle-0 differences in the RTL proof.
-`core_clk` misses our own skew and insertion targets (122.7 and 439.3 ps at SS).
+Routed layout, final database of signoff-4. Lanes enter on the south edge and the mesh ports leave on
+the north edge.
 
-Since then each of those misses was taken to its cause (doc/design_review.rst, closure section), and
-the fixes are in, but they have been judged only up to global routing:
-
-- RTL (function-5): the mesh ports' beat registers run on the free clock, so `mreq_ready` and
-  `mrsp_ready` reach no clock gate enable; `reg_rdata[31:23]` are constants; the limit write fields are
-  reset. Bench, coverage (100%) and mutants pass, and the starting utilization is 52.59%.
-- Flow (place-4): repair of slew, capacitance, setup and hold on the global routes in bounded passes,
-  shift hold in a session of its own, and scan links kept off the macros. Its move of the mesh output
-  registers to their pins is switched off for the new RTL (route-8).
-- Clock (cts-6): a clock structure of our own replaces the tree builder: one sized leaf driver for every
-  register, branch buffers, an X-tree trunk for `core_clk`, delay buffers for balance, clock nets on M4
-  to M6. On the global routes it does not yet beat the builder's tree for `core_clk` (see below), and
-  its remaining spread comes from a few wide leaves and the two-port SRAMs' clock pins.
-
-No detailed route or sign-off has run on this state. The next step is one whole `make signoff` from an
-empty build folder; until then the sign-off figures below are signoff-4's. The routed repair stage
-(`make eco`, run eco-4) stays outside the sign-off chain, now with SRAM clock nets left out of its clock
-split and only its touched nets routed again.
-
-![Routed layout, the final database of signoff-4](runs/cni_rx_routed.png)
+The specification is the [cni_rx interface](doc/interface.rst) with the [cni_rx plan](doc/plan.rst).
+See also the [cni_rx design review](doc/design_review.rst), the [cni_rx hand-off views](doc/handoff.rst)
+and the [runs index](runs/index.rst), which lists every run that decided something.
 
 ## Targets and results
 
-Figures come from the runs named beside them. Runs up to route-3 are on the frozen RTL of commit
-`e1aff3b`; route-4 to signoff-4, and function-4, are on the data buffer change; function-5, route-8 and
-cts-6's trial h are on the RTL of commit `c94f3c7`. Timing figures rest on the
-typical-only SRAM models and are estimates.
+Two states of the design are reported side by side. Run signoff-4 is the last whole sign-off run, on the
+routed database of route-7 and the RTL before function-5. The rows marked *partial* come from newer
+runs on the RTL of commit `c94f3c7` with the current flow, which have reached global routing only.
+Timing figures rest on the typical-only SRAM models and are estimates.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Run | Commit |
+|---|---|---|---|---|
+| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | function-5 | `bccde27` |
+| Testbench runs | all pass | 17 of 17 | function-5 | `bccde27` |
+| Line and branch coverage | 90% | 100% (657 lines, 300 branches) | function-5 | `bccde27` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | function-5 | `bccde27` |
+| Lane-to-lane skew at +/-300 ppm | 4 lane cycles | passes at 4 (see Demonstrations) | function-5, `+test=skew` alone | `bccde27`, `8aadd75` |
+| Lane pin to header queue write | at most 15 core cycles | 9 to 10 cycles, 10.08 with the pin phase | `make latency` | `8aadd75` |
+| Control outputs after reset, four-state | none unknown | 28 of 28 known | function-5 (`make x-sim`) | `bccde27` |
+| Murphi models | no error, under 5 min each | pass, 4,200,160 and 10,176,724 states | `make model` | `a0622c3` |
+| Synthesized size | 42,000 cells planned (estimate) | 57,742 cells, 16,313.9 um2, `ELASTIC_DEPTH` = 10 | function-5 | `bccde27` |
+| Starting utilization | 52% | 52.59% of the 274.32 x 123.12 um core | function-5 | `bccde27` |
+| Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die) | function-5 (floorplan check) | `bccde27` |
+| M7 reservation | a third of the tracks | 33.3% blocked at floorplan | function-5 (floorplan check) | `bccde27` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass, rtl, slack, clocks and electrical open | signoff-4 | `2a1927e` |
+| Setup, sign-off timing | no negative slack | func -59.7 ps at SS (5 endpoints), +43.3 at TT, +101.0 at FF; shift +239.7 at SS | signoff-4 | `2a1927e` |
+| Setup at SS on the global routes | no negative slack | -17.1 ps, TNS -23.7 ps after the repair | route-8 A, *partial* | `b1bf8b5` |
+| Hold, sign-off timing | no negative slack | -24.8 ps at FF (53 endpoints); shift -21.2 ps at SS | signoff-4 | `2a1927e` |
+| Hold on the global routes | no negative slack | -4.2 ps at FF after the repair; shift +29.1 ps at SS, +2.0 ps at FF | route-8 A, *partial* | `b1bf8b5` |
+| Slew and capacitance at SS | no violator | 452 slew and 25 capacitance violators | signoff-4 | `2a1927e` |
+| Slew and capacitance at SS on the global routes | no violator | 6 slew and 0 capacitance violators after the repair | route-8 A, *partial* | `b1bf8b5` |
+| Port skew at the port registers | at most 47.05 ps | 58.5 ps on 5 of 505 (response port payload) | signoff-4 | `2a1927e` |
+| Clock slew at TT | at most 60 ps | 250.0 ps on 29 pins (response port payload) | signoff-4 | `2a1927e` |
+| `core_clk` skew | at most 80 ps | 122.7 ps at SS, 101.3 ps at FF | signoff-4 (`make targets`) | `2a1927e` |
+| `core_clk` insertion | at most 350 ps | 439.3 ps at SS, 291.5 ps at FF | signoff-4 (`make targets`) | `2a1927e` |
+| `core_clk` skew and insertion on the global routes | 80 and 350 ps | 91.1 and 404.5 ps at SS, 75.0 and 277.0 ps at FF | cts-6 trial h, *partial* | `d2361cd` |
+| Lane clock skew and insertion | 80 and 350 ps | 14.9 to 38.7 ps and 197.1 to 210.1 ps at SS | signoff-4 (`make targets`) | `2a1927e` |
+| Gray bus skew at the first flop | at most 120 ps | 46.8 to 108.5 ps at SS, 24.2 to 72.3 ps at FF | signoff-4 (`make targets`) | `2a1927e` |
+| Gray bus delay | at most 600 ps | 94.2 to 139.8 ps at SS, 48.3 to 70.7 ps at FF | signoff-4 (`make targets`) | `2a1927e` |
+| Global routing | no overflow | none | route-8 A and B, *partial* | `b1bf8b5` |
+| Routing, DRC and LVS at sign-off | no violation | 0 router violations, 0 DRC markers on 73 windows, LVS 7 of 7 | signoff-4 | `2a1927e` |
+| RTL proof of the netlist | every point proved | all but 10 compare points; 9 cycle-0 differences at `reg_rdata[31:23]` | signoff-4 | `2a1927e` |
+| Gate-level simulation | every run passes | 20 of 20 (synthesized and final netlists) | signoff-4 | `2a1927e` |
+| Scan shift | every chain shifts | 8 chains on the routed netlist | signoff-4 (`make scan-shift`) | `2a1927e` |
+| Static IR drop | at most 3% a rail | 1.99% VDD, 2.84% VSS | signoff-4 | `2a1927e` |
+| SLVT share | at most 28% of cells | 1.10% | signoff-4 (`make targets`) | `2a1927e` |
+| M7 use by the block | two thirds of the tracks | 41.96% of the tracks, none in the reserved third | signoff-4 (`make targets`) | `2a1927e` |
+| Routed utilization | at most 80% (our check) | 56.67% of the core | signoff-4 (`make targets`) | `2a1927e` |
+| Power on the workload | none set | 117.9 mW at TT, 85.3 mW of it in the macros | signoff-4 | `2a1927e` |
+
+## Status
+
+**The design is not signed off.** Run signoff-4 ended SIGNOFF OPEN, and each of its misses stands in
+`signoff/pending` with its figure. Every miss has since been taken to its cause (cni_rx design review,
+section Closure), and the fixes are in the repository, but they have been judged only up to global
+routing (function-5, place-4, cts-6, route-8). No detailed route or sign-off has run on this state. The
+next step is one whole `make signoff` from an empty build folder.
+
+Closed are the specification and review table, both Murphi models, the full-size RTL (frozen at
+`e1aff3b`, with four changes since, each with its reason in the plan's section RTL freeze), the
+testbench with its reference model, the constraints of both modes, the whole flow to GDS from an empty
+build folder, and a whole sign-off run with routing, DRC, LVS, the drop and the gate-level simulation
+passing. The hand-off views and our own checks (scan shift, X simulation, latency, Gray buses, clock
+tree, SLVT, utilization, M7 tracks, the fill stage's wire checks, the DEF split) pass, and each check
+fails on its own cases.
+
+Open:
+
+- **Setup at SS.** Run signoff-4 missed by 59.7 ps at `mrsp_data[175]` (a weak inverter on the wire over
+  the data SRAMs) and at four gate copy enables driven by `mrsp_ready`. The RTL of function-5 keeps
+  `mrsp_ready` off every clock gate enable, and the output drivers are now sized on the global routes.
+  The best figure is -17.1 ps in route-8 A, with every mesh output met. Moving the mesh output registers to their pins made
+  this RTL worse (route-8 B), so that move is switched off.
+- **Hold.** Run signoff-4 missed by 24.8 ps at FF on the response port's payload and by 21.2 ps in shift
+  mode behind `reg_req`. Both are now repaired on the global routes. The best figure is -4.2 ps at
+  FF in route-8 A, with shift hold met.
+- **Slew and capacitance.** Run signoff-4 had 452 slew and 25 capacitance misses at SS, from hold buffers on
+  long nets, scan links across macros, the mesh outputs and placement buffers sized before routing
+  (place-4). They are now repaired on the global routes and no scan link crosses a macro. The best figure
+  is 6 slew and no capacitance violators in route-8 A.
+- **Port skew and clock slew.** Run signoff-4 measured 58.5 ps of port skew on five response port registers
+  and 250 ps of clock slew at TT on 29 of their clock pins. Both sit under the response port clock gate
+  that function-5 removed.
+- **`core_clk` skew and insertion at SS.** Run signoff-4 read 122.7 and 439.3 ps. Three trunk forms have
+  been tried (our trunk over the tree builder in cts-5, quarters by count and an X-tree in cts-6). The best
+  figure is 91.1 and 404.5 ps at SS on the global routes (cts-6 trial h), and at FF that tree meets both
+  targets (75.0 and 277.0 ps).
+  The spread left comes from a few wide leaves and the two clock pins of each two-port SRAM, and the
+  insertion from the stages of the X-tree.
+- **RTL proof.** The nine cycle-0 differences at `reg_rdata[31:23]` came from flops without reset, which
+  function-5 replaced by constants. The proof runs again with the next whole run.
+- **Routed repair.** `make eco` made sign-off's setup and hold worse in eco-4 (-111.3 ps at SS, -55.5 ps
+  at FF at a request queue SRAM whose clock net it had split), so it stays outside the sign-off chain.
+  It now leaves SRAM clock nets alone and routes only the nets it touched. Its detailed route takes about
+  as long as a whole one, and once stopped on DRT-1231, which the stage answers by routing again.
+- **Mutant survivors.** Mutants 0, 19, 90, 101 and 104 survive because no test at the ports can tell
+  them from the design (function-2).
+- **CI time.** `.ci/run` took 34 minutes on a clean clone, above the 20-minute aim, because synthesis and
+  timing-driven global placement take about 25 minutes.
+- **Macro power.** Sign-off counts 85.3 mW for the ten SRAMs, where the plan's power budget assumed
+  38 mW. The drop passes with it.
+
+## Demonstrations
+
+### Lane offset, phase and skew
+
+The testbench's `+test=skew` (task `test_skew` in `tb/cni_rx_tb.sv`) runs all four lanes on one lane
+period, 0.9997 ns (+300 ppm) and then 1.0003 ns (-300 ppm), against `core_clk` at 0.941 ns. Each lane
+has its own phase within the lane cycle and its own skew in whole lane cycles, so two lanes are four
+cycles apart in each half:
+
+| Half | Lane period | Phases, lanes 0 to 3 | Skew in lane cycles, lanes 0 to 3 |
 |---|---|---|---|
-| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | function-5 |
-| Bench runs | all pass | 17 of 17 | function-5 |
-| Coverage | 90% of lines and branches | 100% (657 lines, 300 branches) | function-5 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | function-5 |
-| Lane skew tolerated | 4 lane cycles at +/-300 ppm | passes at exactly 4, worst phases | bench test=skew |
-| Lane pin to header queue write | at most 15 core cycles | 9 to 10 cycles measured (11.1 derived) | `make latency` on function-5's RTL |
-| Four-state X after reset | no control output unknown | 28 control bits known | `make x-sim`, function-5 |
-| Scan shift | every chain shifts | 8 chains pass on the routed netlist | `make scan-shift`, signoff-4 |
-| Setup after the tree, `core_clk` at SS | no negative slack | +5.0 ps | route-7 (as cts-5 trial h) |
-| Hold after the tree, both corners | no negative slack | -21.3 ps (hold repair at its buffer cap) | route-7 |
-| Setup on the global routes, SS | no negative slack | -17.1 ps, TNS -23.7 ps after the repair on the global routes (route-7: -112.0 ps, no repair) | route-8 A |
-| Hold on the global routes | no negative slack | -4.2 ps at FF after the repair; shift +29.1 ps at SS, +2.0 ps at FF | route-8 A |
-| Clock tree on the global routes, `core_clk` | 80 ps skew, 350 ps insertion | SS 404.5 ps insertion, 91.1 ps skew; FF 277.0 and 75.0 ps (builder's tree of route-7: 462.8 and 120.0 at SS) | cts-6 trial h |
-| Global routing | no overflow | none | route-7, route-8 |
-| Detailed routing | no violation | none after 12 passes, 2 h 8 min; `check_antennas` clean | route-7 |
-| Setup after routing, flow extraction | no negative slack | -161.3 ps before the flavour swaps, -64.9 ps after | route-7 |
-| Setup after routing, sign-off timing | no negative slack | func SS -59.7 ps (5 endpoints), TT +43.3, FF +101.0; shift +239.7 at SS | signoff-3, signoff-4 |
-| Hold after routing, sign-off timing | no negative slack | -24.8 ps at FF (53 endpoints); shift -21.2 ps at SS | signoff-3, signoff-4 |
-| Clock skew per domain | at most 80 ps | `core_clk` 122.7 ps at SS, 101.3 ps at FF; lanes 14.9 to 38.7 ps | signoff-4 (`make targets`) |
-| Clock insertion | at most 350 ps | `core_clk` 439.3 ps at SS, 291.5 ps at FF; lanes 197.1 to 210.1 ps | signoff-4 (`make targets`) |
-| Gray bus skew at the first flop | at most 120 ps | 46.8 to 108.5 ps at SS, 24.2 to 72.3 ps at FF (the four write pointer buses, the plan's only Gray buses) | signoff-4 (`make targets`) |
-| Gray bus delay | at most 600 ps | 94.2 to 139.8 ps at SS, 48.3 to 70.7 ps at FF | signoff-4 (`make targets`) |
-| SLVT share | at most 28% | 1.10% (routed, after the flavour swaps) | signoff-4 (`make targets`) |
-| M7 use by the block | two thirds of the tracks | 41.96% of the tracks, none in the reserved third | signoff-4 (`make targets`) |
-| Utilization at floorplan | 52% | 52.59% on the outline of the freeze, core 274.32 x 123.12 um | function-5 |
-| Utilization, routed | none set | 56.67% of the core | signoff-4 |
-| Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die) | floorplan check |
-| M7 reservation | one third of the tracks | 33.3% blocked at floorplan | floorplan check |
-| Sign-off checks | all pass | SIGNOFF OPEN: 24 pass; rtl, slack, clocks, electrical open | signoff-4 |
-| Detailed routing, sign-off | no violation | 0 router violations, 0 DRC markers on 73 windows, LVS 7 of 7 | signoff-4 |
-| Gate-level simulation | every run passes | 20 of 20 (synthesized and final netlists) | signoff-4 |
-| RTL proof of the netlist | passes | all but 10 compare points proved; 9 differences in cycle 0 at `reg_rdata[23..31]` | signoff-4 |
-| Static IR drop | at most 3% a rail | 1.99% VDD, 2.84% VSS | signoff-4 |
-| Power on the workload | none set | 117.9 mW at TT, 85.3 mW of it in the macros | signoff-4 |
-| Murphi models | no error, under 5 minutes each | both pass (4.2 M and 10.2 M states) | `make model` |
-| Synthesized size | planned 42,000 (estimate) | 56,572 cells at the freeze, 57,742 now, with `ELASTIC_DEPTH` = 10 | RTL freeze, function-5 |
+| first | 0.9997 ns | 0.02, 0.98, 0.55, 0.30 | 0, 4, 2, 1 |
+| second | 1.0003 ns | 0.97, 0.40, 0.65, 0.03 | 4, 1, 3, 0 |
 
-## RTL freeze
+Between the halves every lane reset is asserted and released, and the link aligns again. Each half then
+sends 5,000 flits with retries forbidden. The testbench checks every beat at the mesh ports against its
+reference model and, at the end, that every message was delivered. After each half no error bit may be
+set, and after the first `LINK_STATUS` must show the link aligned and up. The test passed in function-5
+(commit `bccde27`). The lines below come from the same test run alone with `+verbose` on commit
+`8aadd75`, whose RTL and testbench are those of function-5 (Verilator 5.046):
 
-The RTL is frozen at commit `e1aff3b`. Synthesis at SS gives 56,572 cells and 16,138.0 um2, macros
-included. At 52% utilization the core is 274.32 x 123.12 um and the die 278.64 x 127.44 um (2.19:1, long
-side south). From here on an RTL change needs a reason from a report, a review or a failing test, named in
-its commit. The outline stays at that size through later changes (`CORE_SIZE_UM`).
+```
+5560.9 ns traffic at +300 ppm with four cycles of skew: 5000 flits in 5013.5 ns, 0 idle for credits, 0 for the window
+7587.8 ns recovery at -300 ppm: 1500 flits in 1996.3 ns, 0 idle for credits, 352 for the window
+12614.6 ns traffic at -300 ppm with four cycles of skew: 5000 flits in 5017.3 ns, 0 idle for credits, 0 for the window
+transmitter: new 11601 counted 11742 idle 912 window-blocked 352 credit-blocked 0 replays 3 corrupted 0
+receiver: messages 7767 beats 11601 retries 2 link rises 1 discarded 0
+BENCH PASS
+```
 
-Changes after the freeze:
+Retries make the test fail during both 5,000-flit phases, so the two counted fall in the start-up or
+the recovery.
 
-- Commit `5b91c8b`: the data buffer registers its write side beside each SRAM pair, and the staging push
-  and the discard release at its edge. Reason: setup misses of 213 ps at the data SRAMs' write data and
-  196 ps at the slot map on the routed route-3 (signoff-2). Synthesis gives 57,473 cells and 16,308.2 um2
-  for the gated form of route-4, 52.6% of the frozen core.
-- Commits `d70b843`, `24e036b` and `c94f3c7` (function-5): the mesh ports' beat registers on the free
-  clock with the load as data enable (signoff-4's setup misses at the response port's gate enables),
-  `reg_rdata[31:23]` constant (the RTL proof's cycle-0 differences), and the limit write fields reset
-  (an X at `tx_credit_return` in the reset X simulation of a first form). Synthesis gives 57,742 cells
-  and 16,313.9 um2, and the starting utilization is 52.59%.
+### Gray bus skew and delay
 
-## What is closed and what is open
+The four lane write pointers are the only Gray buses (plan, section Clocks and crossings). Skew is the
+spread of the arrivals at the first synchronizer flop of one bus, taken against the clock at each flop.
+Delay runs from the launch flop's clock pin to the first flop's D pin. `make targets` measures both on
+sign-off's SS and FF extractions. The figures below are signoff-4's, commit `2a1927e`. Its record keeps
+the range over the four buses and not each bus's own line, so each cell gives the upper end of that
+range, which every bus meets.
 
-Closed: the specification and review table, both Murphi models, the RTL of every unit at full size
-(frozen, with four changes since), the testbench with its reference model, coverage in CI, the
-constraints of both modes, the floorplan, power grid and bump sources, scan swap and stitching,
-placement within 5% of the period, the clock tree with gate copies, global and detailed routing with no
-overflow or router violation (route-7), one `make signoff` from an empty build folder to GDS and a whole
-sign-off run in both modes at the three corners (signoff-4, SIGNOFF OPEN, with its record in
-`runs/signoff.csv`), routing, DRC and LVS at sign-off, the drop target, the gate-level simulation,
-the hand-off views with their model check, and our own checks with their failing cases: scan shift, X simulation, latency, Gray buses, clock tree, SLVT, utilization,
-M7 tracks, the fill stage's wire checks and the DEF split.
+| Gray bus | Skew at SS | Skew at FF | Delay at SS | Delay at FF |
+|---|---|---|---|---|
+| `g_lane[0].u_front_end/g_pointer_sync` | at most 108.5 ps | at most 72.3 ps | at most 139.8 ps | at most 70.7 ps |
+| `g_lane[1].u_front_end/g_pointer_sync` | at most 108.5 ps | at most 72.3 ps | at most 139.8 ps | at most 70.7 ps |
+| `g_lane[2].u_front_end/g_pointer_sync` | at most 108.5 ps | at most 72.3 ps | at most 139.8 ps | at most 70.7 ps |
+| `g_lane[3].u_front_end/g_pointer_sync` | at most 108.5 ps | at most 72.3 ps | at most 139.8 ps | at most 70.7 ps |
+| Limit | 120 ps | 120 ps | 600 ps | 600 ps |
 
-Open. Each sign-off miss stands in `signoff/pending` with its signoff-4 figure. The fixes below are in
-the repository and judged at global route only (runs function-5, place-4, cts-6 and route-8):
-
-- Setup at SS: signoff-4 missed by 59.7 ps at `mrsp_data[175]` (a weak inverter over the data SRAMs)
-  and at four gate copy enables from `mrsp_ready`. The RTL change takes `mrsp_ready` off the gate
-  enables, and the repair on the global routes sizes the output drivers. On the global routes of
-  route-8 (run A, the new RTL with the registers where placement puts them), setup after the repair is
-  -17.1 ps at SS (TNS -23.7 ps), and every mesh output meets it. Moving the output registers to their
-  pins (place-4) made this RTL worse (run B), so the move is switched off.
-- Hold: -24.8 ps at FF on the response port's payload and -21.2 ps in shift mode from `reg_req`. Hold
-  and shift hold are now repaired on the global routes. Route-8 A: -4.2 ps at FF after the repair,
-  shift hold +29.1 ps at SS and +2.0 ps at FF.
-- Electrical: 452 slew and 25 capacitance misses at SS, traced in place-4 to hold buffers on long nets,
-  scan links across macros, the mesh outputs and placement buffers sized before routing. Slew and
-  capacitance are now repaired on the global routes, and no scan link crosses a macro. Route-8 A: 6 slew
-  and no capacitance violators at SS after the repair.
-- Clocks: port skew 58.5 ps against 47.05 ps on five response port registers, and a clock slew of 250 ps
-  at TT on 29 of their clock pins (signoff-4), both under the old response port gate, which function-5
-  removed.
-- `core_clk` skew and insertion (targets 80 and 350 ps at SS and FF). signoff-4: 122.7 and 439.3 ps at
-  SS. Three trunk forms have now been tried: the builder below a trunk of our own (cts-5 trials n to q),
-  quarters by count and an X-tree (cts-6). On the global routes right after the tree (cts-6 trial h), `core_clk` reads
-  313.3 to 404.5 ps at SS (insertion 404.5, skew 91.1) and 201.9 to 277.0 ps at FF (277.0 and 75.0, both
-  within the targets), against 462.8 and 120.0 at SS for the builder's tree of route-7 read the same way.
-  Insertion and skew at SS stay open.
-- The RTL proof's nine cycle-0 differences at `reg_rdata[31:23]` are removed in the RTL (function-5); the
-  proof itself runs with the next whole run.
-- The routed repair (eco-4) made sign-off's setup and hold worse (-111.3 ps at SS, -55.5 ps at FF at the
-  request queue SRAM whose clock net it had split), so it stays outside the sign-off chain. It now
-  leaves SRAM clock nets alone and routes only the nets it touched. Its detailed route is slow for its
-  size (5 to 28 minutes a pass on 14 threads) and once stopped on DRT-1231 at an untouched register,
-  which the stage answers by routing again with that pin's nets unrouted.
-- Mutant survivors 0, 19, 90, 101 and 104 are reachable by no test at the ports (function-2 gives the
-  reason for each).
-- CI took 34 minutes on a clean clone of commit `027d4ee` (`.ci/run`, 2,039 s, 92 and 11 failing cases
-  seen to fail), above the 20-minute aim: synthesis and timing-driven global placement take about 25
-  minutes, beside the function checks.
-- The macros: sign-off counts 85.3 mW for the ten SRAMs, their Liberty power plus the specification's
-  5.0 and 3.0 mW a macro, where the plan's power budget assumed 38 mW for all ten. The drop passes
-  with it.
+The ranges over the four buses are 46.8 to 108.5 ps of skew at SS, 24.2 to 72.3 ps at FF, 94.2 to
+139.8 ps of delay at SS and 48.3 to 70.7 ps at FF. The signoff-3 record, on the same database, gives
+54.9 ps as the largest delay at FF, and the larger figure is shown here. On route-3 (targets-1, commit
+`7aaa485`) lane 0 read 91.3 ps of skew and 168.9 ps of delay at SS.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run signoff/cni_rx.toml --only lock,design,bench,coverage,mutants` beside the flow through global
-placement with the constraint and floorplan checks and `signoff run --early` on the placed database,
-then `make check-cases`, which shows that each check fails on the bad inputs in `tests/cases/`, and the
-four-state X simulation and the lane-to-queue latency measurement with their failing cases.
+The test command is `make ci`, which `.ci/run` calls once it has checked the tools. It runs two jobs
+side by side. `make function` runs `signoff run signoff/cni_rx.toml --only
+lock,design,bench,coverage,mutants`, and `make ci-place` runs the flow through global placement with the
+constraint and floorplan checks and `signoff run --early` on the placed database. Then `make
+check-cases` shows that each check fails on its bad inputs in `tests/cases/`, and `make x-sim` and
+`make latency` run with their failing cases.
 
-`make signoff` builds everything from a clean checkout to GDS (`make final`), runs
-`signoff run signoff/cni_rx.toml` in both modes at the three corners (`SIGNOFF_ARGS=--record` writes
-`runs/signoff.csv`), with `make scan-shift` (a shift through every chain of the routed netlist),
-`make x-sim`, `make latency` and `make handoff` beside it, and then `make targets` (Gray bus skew and
-delay, clock insertion and skew per domain, SLVT share, utilization, M7 tracks). On this machine it took
-about five hours in route-7: an hour to global routing on eight threads, 2 h 8 min of detailed routing
-on fourteen (`ROUTE_NUM_CORES`), a few minutes for the flavour swaps and fill, about ten for the final
-report and GDS, and 55 minutes of sign-off. The routed repair (`make eco`, outside this chain) took
-3 h 31 min in eco-4: 16 minutes of repair, a route attempt stopped after 66 minutes on DRT-1231, and a
-clean one of 2 h 8 min. It runs outside CI. Its misses stand in `signoff/pending`.
+`make signoff` builds everything from a clean checkout to GDS (`make final`) and runs `signoff run
+signoff/cni_rx.toml` in both modes at the three corners, with `make scan-shift`, `make x-sim`, `make
+latency` and `make handoff` beside it and `make targets` after it (Gray buses, clock insertion and skew
+per domain, SLVT share, utilization, M7 tracks). `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. It
+takes about five hours on this machine, with detailed routing on 14 threads (`ROUTE_NUM_CORES`), so it
+runs outside CI. Its misses stand in `signoff/pending`.
 
 `make handoff` writes the hand-off views into `build/handoff`: GDS, netlist, SPEF, LEF, a Liberty model
-for each of the slow, typical and fast corners (each written in a session of its own), and the SDC of
-both modes (doc/handoff.rst). Pin sides are given in doc/interface.rst and
-the order along each side is set by `flow/pins.tcl`.
+for each of the slow, typical and fast corners (each written in a session of its own) and the SDC of
+both modes. Pin sides are given in the cni_rx interface, and the order along each side is set by
+`flow/pins.tcl`.
 
-Other targets, one for each stage of the flow: `make synth`, `make floorplan`, `make place`,
-`make resize`, `make clock-tree`, `make tree-repair`, `make global-route`, `make route`, `make fill`
-(flavour swaps and fill cells), `make eco-extract` and `make eco` (the routed repair, outside the
-sign-off chain: parasitics in a session of their own, then new and resized cells and a detailed route
-of the touched nets), `make final`,
-`make model` (Murphi, outside CI, needs Debian's `rumur`), `make layout-image` and
-`make layout-image-final`.
+Each stage of the flow has its own target (`make synth`, `floorplan`, `place`, `resize`, `clock-tree`,
+`tree-repair`, `global-route`, `route`, `fill`, `final`). `make eco-extract` and `make eco` run the
+routed repair outside the sign-off chain, `make model` runs the Murphi models outside CI, and `make
+layout-image-final` draws the final layout. Two scripts run by hand: `scripts/gds_points.py` checks
+that the GDS's flat metal covers given points, and `scripts/ir_study` holds the static drop estimate
+that sized the supply grid (ir-1).
 
-`scripts/gds_points.py` checks that the GDS's flat metal covers given points, or the points beyond the
-routed DEF's short wire ends (run by hand in signoff-3, with failing cases in `tests/cases/gds_points_*`).
+## Tools
 
-`scripts/ir_study` holds our own static drop estimate, which sized the supply grid (ir-1). It runs by
-hand on a copy of a routed database, with the environment named at the top of each script, and its
-figures are estimates beside sign-off's.
-
-Tools this project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog 13, and rumur for the models.
+- `signoff`, the installed command that is the project's sign-off. Only SIGNOFF PASS is signed off.
+- OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), and OpenROAD.
+- Yosys with `read_slang`.
+- Verilator and Icarus Verilog 13.
+- Python 3 and GNU make.
+- rumur (Debian's package) for `make model`.
