@@ -20,9 +20,10 @@ and the [runs index](runs/index.rst), which lists every run that decided somethi
 ## Targets and results
 
 Two states of the design are reported side by side. Run signoff-4 is the last whole sign-off run, on the
-routed database of route-7 and the RTL before function-5. The rows marked *partial* come from newer
-runs on the RTL of commit `c94f3c7` with the current flow, which have reached global routing only.
-Timing figures rest on the typical-only SRAM models and are estimates.
+routed database of route-7 and the RTL before function-5. The function rows (function-5, and two checks
+run alone on commit `8aadd75`) are on the current RTL of commit `c94f3c7`. The rows marked *partial*
+come from newer flow runs on that RTL, which have reached global routing only. Timing figures rest on
+the typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
