@@ -1,0 +1,124 @@
+# Timing summaries of the hand-off checks: the worst setup and hold slack of
+# each path group, and each port's own worst setup and hold slack. A port's
+# slack is that of its pin, so an input counts every path that starts there
+# and an output every path that ends there. Values are in ps, or INF where no
+# check constrains the port, or none where a group has no path of that kind.
+
+proc path_group_label {path_end} {
+  if {[$path_end is_path_delay]} {
+    return path_delay
+  }
+  if {[$path_end is_gated_clock]} {
+    return gated_[get_name [$path_end target_clk]]
+  }
+  return [get_name [$path_end target_clk]]
+}
+
+# OpenSTA gives INF for an unconstrained slack, which Tcl would read as a number.
+proc finite {value} {
+  return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}]
+}
+
+proc picoseconds {slack} {
+  if {[finite $slack]} {
+    return [format %.4f $slack]
+  }
+  return [string toupper $slack]
+}
+
+proc measure_timing {} {
+  set groups [dict create]
+  foreach delay {max min} side {setup hold} {
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1] {
+      set label [path_group_label $path_end]
+      set slack [get_property $path_end slack]
+      if {![dict exists $groups $label $side] || $slack < [dict get $groups $label $side]} {
+        dict set groups $label $side $slack
+      }
+    }
+  }
+  set timing [dict create]
+  dict for {label sides} $groups {
+    foreach side {setup hold} {
+      if {[dict exists $sides $side]} {
+        dict set timing [list group $label] $side [picoseconds [dict get $sides $side]]
+      } else {
+        dict set timing [list group $label] $side none
+      }
+    }
+  }
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction in {power ground}} {
+      continue
+    }
+    set key [list port [get_full_name $port]]
+    dict set timing $key direction $direction
+    foreach property {slack_max slack_min} side {setup hold} {
+      dict set timing $key $side [picoseconds [get_property $port $property]]
+    }
+  }
+  return $timing
+}
+
+proc write_timing {path header timing} {
+  set channel [open $path w]
+  puts $channel "# $header"
+  dict for {key values} $timing {
+    puts $channel [list {*}$key {*}$values]
+  }
+  close $channel
+}
+
+proc read_timing {path} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set header [string range [lindex $lines 0] 2 end]
+  set timing [dict create]
+  foreach line [lrange $lines 1 end] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] % 2 != 0 || [lindex $line 0] ni {group port}} {
+      error "$path: unreadable line '$line'"
+    }
+    dict set timing [lrange $line 0 1] [lrange $line 2 end]
+  }
+  if {![dict size $timing]} {
+    error "$path holds no timing"
+  }
+  return [list $header $timing]
+}
+
+# Differences beyond the tolerance, in ps, as one line each, for the keys
+# named (every key of either summary when none are named).
+proc compare_timing {reference measured tolerance {keys {}}} {
+  if {![llength $keys]} {
+    set keys [lsort -unique [concat [dict keys $reference] [dict keys $measured]]]
+  }
+  set differences {}
+  foreach key $keys {
+    if {![dict exists $reference $key]} {
+      lappend differences "$key: not in the reference"
+      continue
+    }
+    if {![dict exists $measured $key]} {
+      lappend differences "$key: missing"
+      continue
+    }
+    foreach side {setup hold} {
+      set expected [dict get $reference $key $side]
+      set found [dict get $measured $key $side]
+      if {[finite $expected] && [finite $found]} {
+        if {abs($found - $expected) > $tolerance} {
+          lappend differences [format "%s %s: %.4f ps against %.4f ps (%+.4f)" \
+            $key $side $found $expected [expr {$found - $expected}]]
+        }
+      } elseif {$expected ne $found} {
+        lappend differences "$key $side: $found against $expected"
+      }
+    }
+  }
+  return $differences
+}
