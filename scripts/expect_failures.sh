@@ -1,18 +1,62 @@
 #!/usr/bin/env bash
 # Runs each case of tests/cases against its check, which must report FAIL and
-# exit non-zero. Usage: expect_failures.sh "ORFS MAKE COMMAND"
+# exit non-zero. Usage: expect_failures.sh "ORFS MAKE COMMAND" [HANDOFF_DIR]
+# With a hand-off folder, only the cases of the hand-off checks run, on the
+# views in that folder.
 set -uo pipefail
 
 orfs=$1
+handoff=${2:-}
 passed=0
 failed=0
 mkdir -p build/flow/cases
+
+# HAND-OFF CASES
+# Each case script writes a spoiled copy of a hand-off view and prints what
+# the check must name in a FAIL line, so that a failure for another reason
+# does not count.
+if [[ -n $handoff ]]; then
+  for case in tests/cases/handoff_sdc_*.tcl tests/cases/model_timing_*.tcl; do
+    name=$(basename "$case" .tcl)
+    log=build/flow/cases/$name.log
+    case $name in
+      handoff_sdc_*)
+        view=$handoff/cni_rx_func_slow.sdc
+        spoiled=$PWD/build/flow/cases/$name.sdc
+        run=(RUN_SCRIPT="$PWD/scripts/check_handoff_sdc.tcl" CHECK_SDC="$spoiled" HANDOFF_MODE=func) ;;
+      model_timing_*)
+        view=$handoff/cni_rx_slow.lib
+        spoiled=$PWD/build/flow/cases/$name.lib
+        run=(RUN_SCRIPT="$PWD/scripts/check_model_timing.tcl" CHECK_MODEL="$spoiled") ;;
+    esac
+    if ! expected=$(tclsh "$case" "$view" "$spoiled" 2> "$log"); then
+      echo "FAIL $name: the case could not be made from $view (see $log)"
+      failed=$((failed + 1))
+      continue
+    fi
+    if $orfs run "${run[@]}" RUN_LOG_NAME_STEM="case_$name" HANDOFF_DIR="$(realpath "$handoff")" \
+        HANDOFF_CORNER=slow > "$log" 2>&1; then
+      echo "FAIL $name: the check passed on a bad input"
+      failed=$((failed + 1))
+    elif grep -q "^FAIL .*$expected" "$log"; then
+      echo "PASS $name: $(grep -m1 "^FAIL .*$expected" "$log")"
+      passed=$((passed + 1))
+    else
+      echo "FAIL $name: the check did not report '$expected' (see $log)"
+      failed=$((failed + 1))
+    fi
+  done
+  echo "$passed passed, $failed failed"
+  [[ $failed -eq 0 ]]
+  exit
+fi
 
 for case in tests/cases/*.tcl; do
   name=$(basename "$case" .tcl)
   case $name in
     constraints_*) script=check_constraints.tcl ;;
     floorplan_*) script=check_floorplan.tcl ;;
+    handoff_sdc_* | model_timing_*) continue ;;
     *) echo "no check for $case"; failed=$((failed + 1)); continue ;;
   esac
   log=build/flow/cases/$name.log
@@ -69,4 +113,5 @@ for case in tests/cases/def_split_*.def; do
 done
 
 echo "$passed passed, $failed failed"
+echo "The cases of the hand-off checks run in make handoff, on its views."
 [[ $failed -eq 0 ]]
