@@ -117,22 +117,42 @@ final: fill
 # HAND-OFF VIEWS
 # Each timing model is written in a session of its own, with one corner's
 # libraries loaded, from constraints that leave out the inputs' driving cell.
+# The plain constraints are written in a session for each mode and corner,
+# mode model being the constraints of the timing models. Every check runs
+# before the target fails.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_RUN = $(ORFS_RUN) NUM_CORES=4 HANDOFF_DIR=$(CURDIR)/$(HANDOFF) run
+HANDOFF_THREADS ?= 4
+HANDOFF_RUN = $(ORFS_RUN) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_DIR=$(CURDIR)/$(HANDOFF) run
 handoff: final
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/cni_rx.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/cni_rx.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/cni_rx.spef
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    HANDOFF_CORNER=$$corner || exit 1; \
 	done
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/cni_rx.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/cni_rx.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/cni_rx.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)
-	tclsh scripts/check_models.tcl $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/cni_rx_$(corner).lib)
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in func shift model; do \
+	    $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner \
+	      HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode || exit 1; \
+	  done; \
+	done
+	status=0; \
+	tclsh scripts/check_models.tcl $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/cni_rx_$(corner).lib) || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in func shift; do \
+	    $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_sdc.tcl RUN_LOG_NAME_STEM=check_handoff_sdc_$${mode}_$$corner \
+	      HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode || status=1; \
+	  done; \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_model_timing.tcl RUN_LOG_NAME_STEM=check_model_timing_$$corner \
+	    HANDOFF_CORNER=$$corner || status=1; \
+	done; \
+	scripts/expect_failures.sh "$(ORFS_RUN) NUM_CORES=$(HANDOFF_THREADS)" $(HANDOFF) || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # The flow to GDS, signoff in both modes at both corners, our own checks
