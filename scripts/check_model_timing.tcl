@@ -32,10 +32,7 @@ foreach path [list $model $sdc $reference_path $handoff/cni_rx.v $handoff/cni_rx
 finish
 
 # PORTS COMPARED
-# A few ports of each interface, with the sides that the model carries: setup
-# and hold of inputs, and the late clock-to-output of outputs (their setup
-# slack). In the functional mode the scan inputs are timed at their scan
-# flops' SI pins, as flat timing does.
+# Inputs by setup and hold, outputs by their late clock-to-output (setup).
 set compared {
   {lane0_data[0]} {setup hold} {lane0_valid} {setup hold} {lane2_data[31]} {setup hold}
   {lane3_data[63]} {setup hold}
@@ -46,25 +43,21 @@ set compared {
   {scan_in[0]} {setup hold} {scan_in[4]} {setup hold} {scan_out[0]} setup {scan_out[7]} setup
 }
 
-# A model may read worse than flat timing by up to the pessimistic limit,
-# and better by no more than the optimistic one. The model's output tables
-# take the block's own load on the port as lumped capacitance, without the
-# shielding of the port wire, so outputs read a few ps worse.
+# The output tables lump the port net's load at its driver, so outputs may
+# read some ps worse than flat timing. Nothing may read better.
 set optimistic 2.0
 set pessimistic 20.0
 
-# Reported without a verdict. The model has one clock-to-output, the late
-# one, so output hold is not modelled. The register port's bounds ignore
-# clock latency, which the model's arcs include: its inputs read better by
-# the capture clock insertion, its outputs worse by the launch insertion.
+# Reported without a verdict. The model has only the late clock-to-output,
+# so output hold is not modelled, and its arcs include the clock insertion
+# that the register port's bounds leave out.
 set reported {
   {mreq_valid} hold {mrsp_valid} hold {tx_retry_request} hold {scan_out[0]} hold
   {reg_req} setup {reg_addr[3]} setup {reg_wdata[0]} setup {reg_ack} setup {reg_rdata[0]} setup
 }
 
 # WRAPPER
-# A top with the block's own ports and the model as its only cell, so that
-# the hand-off constraints find every port by its name.
+# The block's own ports around the model, so that the constraints find them
 set channel [open $handoff/cni_rx.v]
 set declarations {}
 set names {}
@@ -92,9 +85,9 @@ puts $channel "  cni_rx u_model ([join $connections {, }]);"
 puts $channel "endmodule"
 close $channel
 
-# Internal pins and cells do not exist around the model, so the constraints
-# on them are left out. A constraint that joins them to a port would change
-# a port's timing, so it fails the check.
+# PORT CONSTRAINTS
+# Constraints on internal pins and cells are left out. One that also names a
+# port would change that port's timing, so it fails the check.
 set channel [open $sdc]
 set text [read $channel]
 close $channel

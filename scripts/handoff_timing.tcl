@@ -1,9 +1,4 @@
-# Timing summaries of the hand-off checks: the worst setup and hold slack of
-# each path group, and each port's own worst setup and hold slack. A port's
-# slack is that of its pin, so an input counts every path that starts there
-# and an output every path that ends there. Values are in ps, or INF where no
-# check constrains the port, or none where a group has no path of that kind.
-
+# PATH GROUPS
 proc path_group_label {path_end} {
   if {[$path_end is_path_delay]} {
     return path_delay
@@ -26,6 +21,10 @@ proc picoseconds {slack} {
   return [string toupper $slack]
 }
 
+# SUMMARY
+# Worst setup and hold slack of each path group and of each port, in ps. A
+# port's slack is that of its pin, so it covers every path that starts or
+# ends there. A group without paths of one kind reads none.
 proc measure_timing {} {
   set groups [dict create]
   foreach delay {max min} side {setup hold} {
@@ -61,6 +60,7 @@ proc measure_timing {} {
   return $timing
 }
 
+# FILES
 proc write_timing {path header timing} {
   set channel [open $path w]
   puts $channel "# $header"
@@ -91,8 +91,9 @@ proc read_timing {path} {
   return [list $header $timing]
 }
 
-# Differences beyond the tolerance, in ps, as one line each, for the keys
-# named (every key of either summary when none are named).
+# COMPARISON
+# One line for each difference beyond the tolerance, over the keys named or
+# else over every key of either summary.
 proc compare_timing {reference measured tolerance {keys {}}} {
   if {![llength $keys]} {
     set keys [lsort -unique [concat [dict keys $reference] [dict keys $measured]]]
