@@ -4,7 +4,9 @@ cni_rx hand-off views
 ``cni_rx`` goes to chip integration as a hard block of 278.64 x 127.44 um with its pins on all four
 edges, routed on M1 to M7 with its supply mesh on M8 and M9. The top may route over the block only in
 the reserved third of the M7 tracks. ``make handoff`` builds the views below into ``build/handoff`` from
-the final database of the flow, after ``make final``, and then checks the timing models.
+the final database of the flow, after ``make final``, and then checks the timing models and the
+constraints. ``build/handoff/check`` holds the reference timing and the files of the checks, which are
+not views.
 
 Views
 -----
@@ -47,10 +49,15 @@ Views
      - FF, 0.77 V, 0 C
      - As above
      - ``scripts/handoff_model.tcl``
-   * - ``func.sdc``, ``shift.sdc``
-     - all
-     - Constraints of the functional and scan shift modes
-     - Copies of ``constraints/``
+   * - ``cni_rx_func_slow.sdc``, ``cni_rx_func_typical.sdc``, ``cni_rx_func_fast.sdc``
+     - one each
+     - Constraints of the functional mode, with every port budget as a plain number at that corner.
+       They read in any STA tool without the sign-off installation.
+     - ``scripts/handoff_sdc.tcl``
+   * - ``cni_rx_shift_slow.sdc``, ``cni_rx_shift_typical.sdc``, ``cni_rx_shift_fast.sdc``
+     - one each
+     - As above, for the scan shift mode
+     - ``scripts/handoff_sdc.tcl``
 
 The corners of the models are those of the platform's Liberty lists: the flow's slow and fast lists,
 and the platform's typical (TC) list for typical. The SRAM macros have a typical view only, which every
@@ -74,9 +81,144 @@ Rules
 - The abstract blocks every layer in use as a whole, except M7. There it blocks the block's own M7
   shapes and the two thirds of the die between the reserved stripes, and leaves the stripes free for
   the mesh links. The stock abstract would block all of M7.
+- The plain constraints are written one mode and one corner a session, with that corner's libraries
+  loaded, because each port budget takes the clock arrival of that corner.
 
-Model check
------------
+Plain constraints
+-----------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` count the mesh, transmit and scan port budgets
+from the mean clock arrival at the block's registers. The sign-off installation's port-budget helper
+(``/opt/signoff/sdc.tcl``) finds the register clock pin nearest that mean, and the SDC names it as the
+``-reference_pin`` of each port delay. These files therefore read only where sign-off is installed, and
+a budget means nothing to a tool that has no clock tree to trace.
+
+``scripts/handoff_sdc.tcl`` turns them into plain numbers. For one mode and one corner it reads the
+final database, the mode's SDC and the flow's SPEF, writes the constraints as OpenSTA holds them
+(``write_sdc``), and writes every port delay that has a reference pin again as a delay from the
+clock's source. OpenSTA seeds such an input delay from the reference pin's clock path of the same
+analysis as the data path, and takes an output delay's target clock from that pin in the same way,
+each with its derate. The plain numbers are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Clock arrival at the reference pin
+     - Plain number
+   * - ``set_input_delay -max``
+     - late, rising edge
+     - budget plus arrival
+   * - ``set_input_delay -min``
+     - early, rising edge
+     - budget plus arrival
+   * - ``set_output_delay -max``
+     - late, rising edge
+     - budget minus arrival
+   * - ``set_output_delay -min``
+     - early, rising edge
+     - budget minus arrival
+
+The check below finds the same slack with the plain numbers to 0.0004 ps, so OpenSTA gives no
+common-path credit between a launch clock and an output delay's reference pin that a plain number
+would lose. A port delay with ``-clock_fall``, or a reference pin that sees no rising edge
+of the delay's clock, stops the script.
+
+We chose ``write_sdc`` over a wrapper that records the SDC commands as they run. ``write_sdc`` gives
+the constraints after every loop, query and helper call of the source, in standard commands, and our
+script changes only the lines whose meaning it knows. A recording wrapper would have to turn every
+object list back into names and stand beside the helper's own wrappers of OpenSTA's port delay
+commands. The price is that the written file lists every object by name (about 3,100 lines) and keeps
+none of the comments, so the reasons of the exceptions stay in ``constraints/``.
+
+Each file begins with a short header that names the script, the source SDC, the corner and the
+SHA-256 of ``6_final.odb``, and then sets the units (ps, fF). The mode ``model`` writes
+``handoff.sdc`` the same way into ``check/``, for the model timing check.
+
+``scripts/check_handoff_sdc.tcl`` reads each plain file in a fresh session at its corner, on the
+handed ``cni_rx.v`` and ``cni_rx.spef``, and never loads the helper. It fails on:
+
+- a missing or empty file
+- a command that is not a standard SDC command, or any text that needs the sign-off installation
+  (``-reference_pin``, ``/opt/signoff``, the helper's procedures)
+- an SDC that does not read, a name that matches nothing, or the helper found loaded
+- any difference of more than 0.5 ps from the session of the source SDC, in the worst setup and hold
+  slack of each path group or in the setup and hold slack of any of the 1,041 signal ports.
+
+A port's slack is that of its pin, so an input counts every path that starts there and an output
+every path that ends there. The reference timing comes from the session of ``scripts/handoff_sdc.tcl``
+itself, which has the source SDC loaded. The numbers are written to 0.1 fs and both sessions use the
+same delay calculator, so any difference above rounding means a changed budget. We keep the tolerance
+at 0.5 ps, below the 1 ps between the closest budgets of the constraints (470 and 471 ps). ``make
+handoff`` runs the
+check on its own failing cases:
+
+- ``handoff_sdc_budget_moved``: the ``-max`` input delay of ``mreq_ready`` 1 ps later.
+- ``handoff_sdc_helper_sourced``: the helper sourced at the top of the file.
+
+Model timing check
+------------------
+
+``scripts/check_model_timing.tcl`` holds each corner's model against the block's flat timing at that
+corner. It writes a wrapper with the block's ports and the model as its only cell, reads that corner's
+libraries, the model and the abstract, and applies the model mode's plain constraints (``handoff.sdc``
+as numbers, so without the driving cell). The constraints on internal pins and cells are left out (7
+commands, all lane crossings), and one that joins a port to an internal object would fail the check.
+The flat reference is the session of the model mode. The top is expected to derate the model like any
+other cell, so the wrapper keeps the constraints' 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports compared
+     - Sides
+   * - PHY lanes (``rx_clk0`` to ``rx_clk3``)
+     - ``lane0_data[0]``, ``lane0_valid``, ``lane2_data[31]``, ``lane3_data[63]``
+     - setup, hold
+   * - Mesh inputs (``core_clk``)
+     - ``mreq_ready``, ``mrsp_ready``
+     - setup, hold
+   * - Mesh outputs (``core_clk``)
+     - ``mreq_valid``, ``mreq_data[0]``, ``mrsp_valid``, ``mrsp_data[0]``
+     - clock-to-output (setup slack)
+   * - Transmit block port (``core_clk``)
+     - ``tx_credit_return[0]``, ``tx_retry_request``, ``tx_retry_sequence[7]``, ``tx_link_ready``
+     - clock-to-output (setup slack)
+   * - Scan inputs (``rx_clk0``, ``core_clk``)
+     - ``scan_in[0]``, ``scan_in[4]``
+     - setup, hold
+   * - Scan outputs (``rx_clk0``, ``core_clk``)
+     - ``scan_out[0]``, ``scan_out[7]``
+     - clock-to-output (setup slack)
+
+A compared port fails when the model reads more than 2 ps better than flat timing, or more than 20 ps
+worse. The check arcs are single values, and the output tables are nearly linear in load, so their
+interpolation adds a fraction of a ps. Outputs read a few ps worse (up to 14.6 ps at SS). We take
+this to be the load model: the output tables add the driver's delay for the whole load of the port net
+(about 18 fF at ``mreq_valid``, the port wire and the constraints' 10 fF) as lumped capacitance,
+where flat timing sees the wire's resistance shield the far end. We have not separated it further.
+The 20 ps limit allows for that and still catches a model of the wrong corner. In the functional mode
+the scan inputs are timed at the SI pins of their first flops, in the model as flat.
+
+Two kinds of port are reported without a verdict, because a Liberty model cannot carry them:
+
+- Output hold. ``write_timing_model`` writes one clock-to-output, the late one, so a top reads every
+  output's hold from the late path.
+- The register port (``reg_*``). It is asynchronous, and its bounds (``set_max_delay 600
+  -ignore_clock_latency``) leave out clock latency. The model's arcs count from the clock port and
+  include the clock insertion, so ``reg_*`` inputs read better by the capture clock insertion and
+  ``reg_ack``, ``reg_rdata`` worse by the launch clock insertion. A top must bound the register port
+  from the block's flat figures (the reported flat slack), never from the model.
+
+``make handoff`` runs the check on two failing cases, each of which counts only when the check names
+``mreq_valid``:
+
+- ``model_timing_shifted_arc``: the clock-to-output table of ``mreq_valid`` 30 ps early.
+- ``model_timing_wrong_corner``: the fast model checked at the slow corner.
+
+Corner order check
+------------------
 
 ``scripts/check_models.tcl`` reads every model after it is written and fails if a model is missing,
 empty, unreadable or has no arcs, if a model lacks a table of the slow model or has one more, or if any
@@ -88,6 +230,138 @@ delay of an output arc, at any load, is not below in the faster corner (fast bel
 
 The check only compares the corners' order. A fast model a little below the slow one passes the
 fast-to-slow comparison, and only the typical model catches it (see the two-corner session below).
+
+Run on the route-3-era database copy
+------------------------------------
+
+We developed the checks on a copy of a routed database of the route-3 era (``6_final.odb``,
+``6_final.spef``, ``6_final.v``, with the GDS of its earlier hand-off). It has the older RTL, so its
+figures are not those of the current design, and its flat timing misses setup at SS and hold at TT
+and FF. We ran every session of ``make handoff`` by its ``ORFS_RUN`` line, four sessions at a time
+with one thread each. A session on this database took 2 to 2.5 minutes, the model timing check under
+half a minute.
+
+The model sessions read a worst slack of -105.7 ps (setup) and +15.3 ps (hold) at SS, +66.5 and
+-25.2 ps at TT, and +143.4 and -55.0 ps at FF, and the models' area is 18,934.1 um2. The route-3 run
+below read -207.6 ps, -112.5 ps and 18,569.3 um2 with the same scripts, so this copy is probably a
+later database of that era. We have not traced which run made it.
+
+The plain constraints carry these clock arrivals at the reference registers (early and late, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, clock
+     - Slow
+     - Typical
+     - Fast
+   * - func, ``core_clk``
+     - 346.9, 396.6
+     - 236.1, 270.0
+     - 193.0, 220.0
+   * - func, ``rx_clk0``
+     - 161.6, 187.7
+     - 120.0, 138.6
+     - 96.6, 111.1
+   * - shift, ``core_clk``
+     - 311.5, 355.4
+     - 229.3, 261.0
+     - 184.7, 209.8
+   * - shift, ``rx_clk0``
+     - 143.3, 164.8
+     - 108.3, 124.5
+     - 87.4, 100.2
+
+Every plain file passed its check against the session of its source SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - ``core_clk`` setup, hold (ps)
+     - Largest difference over 6 groups and 1,041 ports (ps)
+   * - func
+     - slow
+     - -111.3, +15.3
+     - 0.0001
+   * - func
+     - typical
+     - +66.5, -26.2
+     - 0.0001
+   * - func
+     - fast
+     - +133.4, -55.5
+     - 0.0002
+   * - shift
+     - slow
+     - +1511.1, +17.7
+     - 0.0003
+   * - shift
+     - typical
+     - +1619.0, -26.2
+     - 0.0003
+   * - shift
+     - fast
+     - +1672.6, -55.5
+     - 0.0004
+
+As a further test we read ``cni_rx_func_slow.sdc`` with the netlist and SPEF in the standalone OpenSTA
+binary (``sta``, 3.1.0), which is not part of ``make handoff``. It read without a warning and matched
+the reference within 0.0001 ps at every group and port. No other STA tool is installed on this
+machine, so no third tool has read the files.
+
+The model timing check failed at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (model against flat, ps)
+     - Slow
+     - Typical
+     - Fast
+   * - Inputs, setup and hold (compared)
+     - +14.7 to +24.6
+     - +10.8 to +19.4
+     - +8.6 to +16.4
+   * - Outputs, clock-to-output (compared)
+     - -7.0 to -14.6
+     - -4.1 to -9.7
+     - -3.0 to -7.2
+   * - Output hold (reported)
+     - +22.7 to +96.0
+     - +15.9 to +67.2
+     - +11.6 to +51.8
+   * - ``reg_*`` inputs, setup (reported)
+     - +316.2 to +351.1
+     - +236.5 to +263.4
+     - +191.5 to +213.8
+   * - ``reg_ack``, ``reg_rdata[0]``, setup (reported)
+     - -351.0, -372.1
+     - -262.6, -275.8
+     - -211.7, -222.5
+   * - Failing sides of the 26 compared
+     - 16, every input side
+     - 16, every input side
+     - 16, every input side
+
+Every input reads better in the model because the models carry no OCV. ``write_timing_model`` sets
+the derates aside while it writes a model, as it does the port delays and loads, so its setup and hold
+arcs are nominal. Flat timing derates the data path late and the capture clock early (or the reverse
+for hold). A derate on the model's check arcs would scale the whole arc, not its data and clock
+parts, so the top cannot restore it. In a separate flat session at SS with the derates set to 1.0,
+``lane0_data[0]`` read 482.78 ps of setup slack and ``lane0_valid`` 445.26 ps, which are the model's
+figures to 0.01 ps. The gap grows with the data path and the capture clock's insertion, so it is
+largest at the ``core_clk`` inputs. At FF the model gives ``mreq_ready`` 16.8 ps of hold where flat
+timing gives 3.5 ps.
+
+Outputs need no such correction, since the top derates the model's clock-to-output like a cell delay.
+They read 3.0 to 14.6 ps worse, from the load model described above.
+
+The case ``model_timing_shifted_arc`` failed the check at ``mreq_valid`` (+23.6 ps at SS), and the
+case ``model_timing_wrong_corner`` at 24 of the 26 compared sides (``mreq_valid`` +253.7 ps). The two
+plain constraints cases failed theirs (``mreq_ready`` setup 1.0 ps worse, and ``source
+/opt/signoff/sdc.tcl`` refused as command 1).
 
 Run on route-3
 --------------
@@ -183,8 +457,17 @@ with the block's 720 M7 shapes. OpenROAD reads the abstract back with 1,043 pins
 Open points
 -----------
 
-- Route-3 is not signed off, and its models carry its misses (setup -207.6 ps at SS, hold about
-  -110 ps at every corner). The views of the signed-off database have not been built.
+- Neither database is signed off, and the views carry their misses. The views of the signed-off
+  database have not been built.
+- The model timing check fails at every corner, because the models carry no OCV. Until they do, the
+  top must take the block's input setup and hold from flat timing, or add the gap of the table above
+  as margin. This stands as a miss of our own checks.
+- The models do not carry output hold or the register port's bounds (see Model timing check).
 - The models cover the functional mode only. No model of the scan shift mode is written.
-- ``func.sdc`` and ``shift.sdc`` read the port-budget helper ``sdc.tcl`` of the sign-off installation,
-  so they load only where it is installed.
+- The plain constraints hold the reference registers' clock arrivals of one database, so they are
+  written again from every new database (``make handoff`` does) and hold for no other netlist.
+- Only OpenSTA, in OpenROAD and as the standalone binary, has read the plain constraints.
+- The plain constraints keep none of the comments of ``constraints/``, where the reasons of the
+  exceptions stay.
+- The hand-off cases need the views, so ``make handoff`` runs them and CI's ``make check-cases`` does
+  not.
