@@ -239,7 +239,9 @@ We developed the checks on a copy of a routed database of the route-3 era (``6_f
 figures are not those of the current design, and its flat timing misses setup at SS and hold at TT
 and FF. We ran every session of ``make handoff`` by its ``ORFS_RUN`` line, four sessions at a time
 with one thread each. A session on this database took 2 to 2.5 minutes, the model timing check under
-half a minute.
+half a minute. We then ran the whole recipe with ``make -o final handoff HANDOFF_THREADS=1`` (one
+session at a time, 32 minutes). It gave the same figures, passed every check but the model timing
+check, saw all four cases fail their checks, and ended with an error for the model timing check.
 
 The model sessions read a worst slack of -105.7 ps (setup) and +15.3 ps (hold) at SS, +66.5 and
 -25.2 ps at TT, and +143.4 and -55.0 ps at FF, and the models' area is 18,934.1 um2. The route-3 run
