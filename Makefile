@@ -119,10 +119,12 @@ final: fill
 # libraries loaded, from constraints that leave out the inputs' driving cell.
 # The plain constraints are written in a session for each mode and corner,
 # mode model being the constraints of the timing models. Every check runs
-# before the target fails.
+# before the target fails. The pin table also rewrites doc/pin_order.rst,
+# which names the run given as PIN_TABLE_RUN.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_THREADS ?= 4
+PIN_TABLE_RUN ?=
 HANDOFF_RUN = $(ORFS_RUN) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_DIR=$(CURDIR)/$(HANDOFF) run
 handoff: final
 	rm -rf $(HANDOFF)
@@ -135,6 +137,8 @@ handoff: final
 	    HANDOFF_CORNER=$$corner || exit 1; \
 	done
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/pin_table.tcl RUN_LOG_NAME_STEM=handoff_pins \
+	  PIN_TABLE_RUN="$(PIN_TABLE_RUN)"
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in func shift model; do \
 	    $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner \

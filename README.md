@@ -14,8 +14,8 @@ Routed layout, final database of signoff-4. Lanes enter on the south edge and th
 the north edge.
 
 The specification is the [cni_rx interface](doc/interface.rst) with the [cni_rx plan](doc/plan.rst).
-See also the [cni_rx design review](doc/design_review.rst), the [cni_rx hand-off views](doc/handoff.rst)
-and the [runs index](runs/index.rst), which lists every run that decided something.
+See also the [cni_rx design review](doc/design_review.rst), the [cni_rx hand-off views](doc/handoff.rst),
+the [cni_rx integration notes](doc/integration.rst) and the [runs index](runs/index.rst), which lists every run that decided something.
 
 ## Targets and results
 
