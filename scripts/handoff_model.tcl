@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/scripts/handoff_timing.tcl
+
 # LIBRARIES
 # One corner a session: with several loaded, write_timing_model gives every
 # model the slow corner's clock-to-output. The flow itself times slow and
@@ -18,7 +20,7 @@ foreach library $libraries {
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/handoff.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_parasitics $::env(RESULTS_DIR)/6_final.spef
 
 # FLAT TIMING
 report_worst_slack -max

@@ -26,7 +26,7 @@ set database $::env(RESULTS_DIR)/6_final.odb
 read_db $database
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/$source_sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_parasitics $::env(RESULTS_DIR)/6_final.spef
 
 # REFERENCE TIMING
 set digest [lindex [exec sha256sum $database] 0]

@@ -123,3 +123,21 @@ proc compare_timing {reference measured tolerance {keys {}}} {
   }
   return $differences
 }
+
+# PARASITICS
+# HANDOFF_PARASITICS=placement or global_routing estimates the parasitics in
+# place of the SPEF, for a database from before extraction. make never sets
+# it, so the views always come from the flow's extraction.
+proc read_parasitics {spef} {
+  if {![info exists ::env(HANDOFF_PARASITICS)] || $::env(HANDOFF_PARASITICS) eq ""} {
+    read_spef $spef
+    return
+  }
+  set estimate $::env(HANDOFF_PARASITICS)
+  if {$estimate ni {placement global_routing}} {
+    error "unknown HANDOFF_PARASITICS '$estimate'"
+  }
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -$estimate
+  puts "Parasitics estimated from $estimate, $spef not read"
+}
