@@ -118,8 +118,9 @@ final: fill
 # Each timing model is written in a session of its own, with one corner's
 # libraries loaded, from constraints that leave out the inputs' driving cell.
 # The plain constraints are written in a session for each mode and corner,
-# mode model being the constraints of the timing models. Every check runs
-# before the target fails.
+# mode model being the constraints of the timing models. The models take the
+# block's OCV as margins, measured under those constraints with the derates
+# and without. Every check runs before the target fails.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_THREADS ?= 4
@@ -140,6 +141,12 @@ handoff: final
 	    $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner \
 	      HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode || exit 1; \
 	  done; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_margin.tcl RUN_LOG_NAME_STEM=handoff_margin_$$corner \
+	    HANDOFF_CORNER=$$corner || exit 1; \
+	  tclsh scripts/model_margin.tcl $(HANDOFF)/check/cni_rx_$${corner}_nominal.lib \
+	    $(HANDOFF)/check/model_margins_$$corner.txt $(HANDOFF)/cni_rx_$$corner.lib || exit 1; \
 	done
 	status=0; \
 	tclsh scripts/check_models.tcl $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/cni_rx_$(corner).lib) || status=1; \

@@ -27,6 +27,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # MODEL
-set model $::env(HANDOFF_DIR)/cni_rx_$corner.lib
+# The model is written without OCV, which write_timing_model sets aside.
+# scripts/model_margin.tcl adds it from the margins of
+# scripts/handoff_margin.tcl and writes the handed model.
+set check_dir $::env(HANDOFF_DIR)/check
+file mkdir $check_dir
+set model $check_dir/cni_rx_${corner}_nominal.lib
 write_timing_model -library_name cni_rx_$corner $model
-puts "Model of the $corner corner written to $model"
+puts "Model of the $corner corner without OCV written to $model"
