@@ -12,30 +12,36 @@ failed=0
 mkdir -p build/flow/cases
 
 # HAND-OFF CASES
-# Each case script writes a spoiled copy of a hand-off view and prints what
+# Each case script writes a spoiled copy of a hand-off file and prints what
 # the check must name in a FAIL line, so that a failure for another reason
 # does not count.
 if [[ -n $handoff ]]; then
-  for case in tests/cases/handoff_sdc_*.tcl tests/cases/model_timing_*.tcl; do
+  for case in tests/cases/handoff_sdc_*.tcl tests/cases/model_timing_*.tcl tests/cases/model_margin_*.tcl; do
     name=$(basename "$case" .tcl)
     log=build/flow/cases/$name.log
+    orfs_check=(RUN_LOG_NAME_STEM="case_$name" HANDOFF_DIR="$(realpath "$handoff")" HANDOFF_CORNER=slow)
     case $name in
       handoff_sdc_*)
         view=$handoff/cni_rx_func_slow.sdc
         spoiled=$PWD/build/flow/cases/$name.sdc
-        run=(RUN_SCRIPT="$PWD/scripts/check_handoff_sdc.tcl" CHECK_SDC="$spoiled" HANDOFF_MODE=func) ;;
+        check=($orfs run RUN_SCRIPT="$PWD/scripts/check_handoff_sdc.tcl" CHECK_SDC="$spoiled" HANDOFF_MODE=func
+          "${orfs_check[@]}") ;;
       model_timing_*)
         view=$handoff/cni_rx_slow.lib
         spoiled=$PWD/build/flow/cases/$name.lib
-        run=(RUN_SCRIPT="$PWD/scripts/check_model_timing.tcl" CHECK_MODEL="$spoiled") ;;
+        check=($orfs run RUN_SCRIPT="$PWD/scripts/check_model_timing.tcl" CHECK_MODEL="$spoiled" "${orfs_check[@]}") ;;
+      model_margin_*)
+        view=$handoff/check/model_margins_slow.txt
+        spoiled=$PWD/build/flow/cases/$name.txt
+        check=(tclsh scripts/model_margin.tcl "$handoff/check/cni_rx_slow_nominal.lib" "$spoiled"
+          "build/flow/cases/$name.lib") ;;
     esac
     if ! expected=$(tclsh "$case" "$view" "$spoiled" 2> "$log"); then
       echo "FAIL $name: the case could not be made from $view (see $log)"
       failed=$((failed + 1))
       continue
     fi
-    if $orfs run "${run[@]}" RUN_LOG_NAME_STEM="case_$name" HANDOFF_DIR="$(realpath "$handoff")" \
-        HANDOFF_CORNER=slow > "$log" 2>&1; then
+    if "${check[@]}" > "$log" 2>&1; then
       echo "FAIL $name: the check passed on a bad input"
       failed=$((failed + 1))
     elif grep -q "^FAIL .*$expected" "$log"; then
@@ -56,7 +62,7 @@ for case in tests/cases/*.tcl; do
   case $name in
     constraints_*) script=check_constraints.tcl ;;
     floorplan_*) script=check_floorplan.tcl ;;
-    handoff_sdc_* | model_timing_*) continue ;;
+    handoff_sdc_* | model_timing_* | model_margin_*) continue ;;
     *) echo "no check for $case"; failed=$((failed + 1)); continue ;;
   esac
   log=build/flow/cases/$name.log
