@@ -61,9 +61,9 @@ proc port_timing {} {
     set name [get_full_name $port]
     switch -- [get_property $port direction] {
       input {
-        foreach kind {setup hold} delay {max min} {
+        foreach kind {setup hold} path_delay {max min} {
           foreach edge {rise fall} {
-            dict set timing [list $name $kind $edge] [get_property $port slack_${delay}_$edge]
+            dict set timing [list $name $kind $edge] [get_property $port slack_${path_delay}_$edge]
           }
         }
       }
@@ -93,7 +93,7 @@ set nominal [port_timing]
 # arrival that it adds beyond the top's derate.
 set margins_path $check_dir/model_margins_$corner.txt
 set channel [open $margins_path w]
-puts $channel "# $origin, derates of [file tail $sdc] against none, outputs beyond a late cell derate of $late_derate"
+puts $channel "# $origin, with and without the derates of [file tail $sdc], outputs beyond a late cell derate of $late_derate"
 dict for {key with} $derated {
   lassign $key port kind edge
   set without [dict get $nominal $key]

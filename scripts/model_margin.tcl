@@ -153,6 +153,16 @@ set channel [open $model_path w]
 puts $channel [join $header "\n"]
 puts -nonewline $channel [join $result "\n"]
 close $channel
+# Flat timing that the model has no table for is reported, not margined
+set untabled {}
+dict for {key margin} $margins {
+  if {$margin ne "none" && ![dict exists $used $key]} {
+    lappend untabled [join $key]
+  }
+}
+if {[llength $untabled]} {
+  puts "[llength $untabled] port edges have flat timing but no table in the model: [join [lrange $untabled 0 7] {, }][expr {[llength $untabled] > 8 ? ", ..." : ""}]"
+}
 dict for {kind found} $largest {
   puts [format "Largest %s margin: %.2f ps at %s" $kind {*}$found]
 }
