@@ -39,16 +39,18 @@ Views
    * - ``cni_rx_slow.lib``
      - SS, 0.63 V, 100 C
      - Timing model of the functional mode: port capacitances, setup and hold of the inputs,
-       clock-to-output of the outputs, clock insertion
-     - ``scripts/handoff_model.tcl``
+       clock-to-output of the outputs, clock insertion. The setup, hold and clock-to-output tables
+       carry the block's OCV as margins.
+     - ``scripts/handoff_model.tcl``, margins by ``scripts/handoff_margin.tcl`` and
+       ``scripts/model_margin.tcl``
    * - ``cni_rx_typical.lib``
      - TT, 0.70 V, 25 C
      - As above
-     - ``scripts/handoff_model.tcl``
+     - As above
    * - ``cni_rx_fast.lib``
      - FF, 0.77 V, 0 C
      - As above
-     - ``scripts/handoff_model.tcl``
+     - As above
    * - ``cni_rx_func_slow.sdc``, ``cni_rx_func_typical.sdc``, ``cni_rx_func_fast.sdc``
      - one each
      - Constraints of the functional mode, with every port budget as a plain number at that corner.
@@ -78,6 +80,9 @@ Rules
   without their ``set_driving_cell``, because ``write_timing_model`` counts the driving cell into every
   arc and the top would then read hold better than flat timing. The flow and sign-off read
   ``constraints/func.sdc`` as before.
+- Each model carries the block's OCV as margins on its setup, hold and clock-to-output tables,
+  because ``write_timing_model`` writes nominal arcs and a top cannot derate a check arc by its data
+  and clock parts (see OCV margins).
 - The abstract blocks every layer in use as a whole, except M7. There it blocks the block's own M7
   shapes and the two thirds of the die between the reserved stripes, and leaves the stripes free for
   the mesh links. The stock abstract would block all of M7.
@@ -156,6 +161,68 @@ check on its own failing cases:
 - ``handoff_sdc_budget_moved``: the ``-max`` input delay of ``mreq_ready`` 1 ps later.
 - ``handoff_sdc_helper_sourced``: the helper sourced at the top of the file.
 
+OCV margins
+-----------
+
+``write_timing_model`` sets the derates of the constraints aside while it writes a model, as it does
+the port delays and loads, so the arcs it writes are nominal. Flat timing derates the data path late
+and the capture clock early for setup, and the reverse for hold, by 5% on cells and nets and by 10%
+on the SRAM macros. The top cannot restore this. A derate on a check arc would scale the whole arc,
+not its data and clock parts, and OpenSTA derates check arcs only under ``-cell_check``. We
+therefore measure the OCV on the flat block and add it to the model as margins.
+
+The model session writes the model without OCV to ``check/cni_rx_CORNER_nominal.lib``. After the
+plain constraints are written, ``scripts/handoff_margin.tcl`` opens the final database again at the
+same corner with the model mode's plain constraints (``check/cni_rx_model_CORNER.sdc``). Their port
+delays are numbers, so they stay where they are when the derates are removed, whereas a delay from a
+reference pin would move with that pin's derated clock arrival. The session stops unless it finds the
+flat reference of the model mode to 0.5 ps at every path group and port. It then measures every port
+at each edge, removes every derate (``unset_timing_derate``) and measures again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model table
+     - Measured at the port, per edge
+     - Margin added
+   * - Setup (``rise_constraint``, ``fall_constraint`` of ``setup_rising``)
+     - Setup slack of the input
+     - Slack without derates minus slack with them
+   * - Hold (the same tables of ``hold_rising``)
+     - Hold slack of the input
+     - Slack without derates minus slack with them
+   * - Clock-to-output (``cell_rise``, ``cell_fall`` of ``rising_edge``)
+     - Late arrival at the output
+     - Arrival with derates divided by 1.05, minus arrival without them
+
+The top derates the model's clock-to-output like any cell delay, by its late derate of 1.05, as the
+model timing check does. An output therefore takes only the OCV beyond that derate, which is the
+extra 5% of an SRAM macro in its path. On the pre-route copies below, every output margin was within
+0.001 ps of zero, so no output path there passes a macro. The session reads the 1.05 from the plain
+constraints and stops if they do not hold exactly one global late cell derate. A top that derates
+the model by less than 1.05 reads the outputs optimistic by the difference.
+
+``check/model_margins_CORNER.txt`` holds a line for each port, kind (setup, hold, delay) and edge,
+with the margin and the two measurements. An edge without such timing has ``none``, for example
+the hold of the register port and reset inputs, which are false paths, and output bits that no
+timed path reaches. ``scripts/model_margin.tcl`` then adds each margin to every value of the
+pin's table of that kind and edge, and writes ``cni_rx_CORNER.lib`` with the margins described in its
+comment header and library comment. It fails, and writes no model, when:
+
+- a setup, hold or clock-to-output table has no margin, or ``none``, for its pin and edge
+- a pin has two arcs of one kind, since a single margin per pin and kind could leave the arc of a
+  second clock optimistic
+- a timing type or table is not one it knows, or a line of either file does not parse.
+
+The transition tables and the clock insertion arcs (``min_clock_tree_path``,
+``max_clock_tree_path``) are left as written. The model has no early clock-to-output, so no output
+takes a hold margin (see Model timing check). A margin is one number per pin, kind and edge, for
+every load of the table, and the worst path of a port is the same with any port delay, so the
+margins do not depend on the budgets. ``make handoff`` runs ``scripts/model_margin.tcl`` on the
+failing case ``model_margin_missing_pin``, the slow margins without those of ``mreq_ready``, which
+must be refused at ``mreq_ready``. The case ``model_timing_no_margin`` of the model timing check
+shows that a model without margins fails there.
+
 Model timing check
 ------------------
 
@@ -165,7 +232,8 @@ libraries, the model and the abstract, and applies the model mode's plain constr
 as numbers, so without the driving cell). The constraints on internal pins and cells are left out (7
 commands, all lane crossings), and one that joins a port to an internal object would fail the check.
 The flat reference is the session of the model mode. The top is expected to derate the model like any
-other cell, so the wrapper keeps the constraints' 5% derates.
+other cell, so the wrapper keeps the constraints' 5% derates. They leave the check arcs as they are,
+so the inputs compare with their setup and hold margins in full.
 
 .. list-table::
    :header-rows: 1
@@ -211,11 +279,12 @@ Two kinds of port are reported without a verdict, because a Liberty model cannot
   ``reg_ack``, ``reg_rdata`` worse by the launch clock insertion. A top must bound the register port
   from the block's flat figures (the reported flat slack), never from the model.
 
-``make handoff`` runs the check on two failing cases, each of which counts only when the check names
-``mreq_valid``:
+``make handoff`` runs the check on three failing cases, each of which counts only when the check
+names the port given:
 
 - ``model_timing_shifted_arc``: the clock-to-output table of ``mreq_valid`` 30 ps early.
-- ``model_timing_wrong_corner``: the fast model checked at the slow corner.
+- ``model_timing_wrong_corner``: the fast model checked at the slow corner (``mreq_valid``).
+- ``model_timing_no_margin``: the slow model without OCV margins (``mreq_ready``).
 
 Corner order check
 ------------------
@@ -230,6 +299,87 @@ delay of an output arc, at any load, is not below in the faster corner (fast bel
 
 The check only compares the corners' order. A fast model a little below the slow one passes the
 fast-to-slow comparison, and only the typical model catches it (see the two-corner session below).
+
+Run on pre-route copies of the release run
+------------------------------------------
+
+We developed the margins before the release run had a routed database, on copies of two of its
+databases in our own build folder, each under the name ``6_final.odb``. These are not the figures of
+the release.
+
+- ``4_cts.odb``, after clock tree repair, with parasitics estimated from placement
+  (``HANDOFF_PARASITICS=placement``).
+- ``5_1_grt.odb`` (sha256 4322008bd9e9264d...), after global routing, with parasitics estimated from
+  its global routes (``HANDOFF_PARASITICS=global_routing``).
+
+For each corner we ran the model session, the plain constraints of the model mode, the margin
+session, ``scripts/model_margin.tcl``, and the model timing check twice, on the model without margins
+and on the handed model. Each session ran by its ``ORFS_RUN`` line with four threads, one at a time,
+and took under a minute. The LEF session and a netlist written from the database gave the check its
+abstract and its ports. The plain constraints of the func and shift modes and their check were not
+run, because the check reads a SPEF, and neither was the whole of ``make handoff``.
+
+Figures from ``5_1_grt.odb``, the model timing check in ps of model against flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Flat worst setup, hold slack (model session)
+     - +5.5, +26.2 ps
+     - +111.6, +16.8 ps
+     - +149.5, -2.8 ps
+   * - Largest setup margin
+     - 29.87 ps (``mrsp_ready`` fall)
+     - 23.24 ps (``mrsp_ready`` fall)
+     - 20.31 ps (``mrsp_ready`` fall)
+   * - Largest hold margin
+     - 25.17 ps (``scan_in[7]`` rise)
+     - 20.35 ps (``scan_in[7]`` fall)
+     - 17.60 ps (``scan_in[7]`` fall)
+   * - Largest clock-to-output margin
+     - 0.0001 ps
+     - 0.0001 ps
+     - 0.0001 ps
+   * - Inputs without margins
+     - +14.2 to +29.9
+     - +10.6 to +23.2
+     - +8.9 to +20.3
+   * - Inputs with margins
+     - -0.0002 to +0.0001
+     - -0.0001 to +0.0001
+     - -0.0001 to +0.0002
+   * - Outputs, with and without margins
+     - -8.7 to -16.9
+     - -5.9 to -11.1
+     - -4.3 to -7.7
+   * - Failing sides of the 26 compared, without and with margins
+     - 16, 0
+     - 16, 0
+     - 16, 0
+
+Each model took margins in 595 setup, 540 hold and 954 clock-to-output tables. The corner order
+check passed on the three models with margins (smallest margin 40.3 ps, fast below typical), and
+the cases ``model_timing_no_margin`` (``mreq_ready`` setup +29.6 ps), ``model_timing_shifted_arc``,
+``model_timing_wrong_corner`` and ``model_margin_missing_pin`` failed as they must. The two plain
+constraints cases could not be made, for want of the func mode's plain constraints.
+
+On ``4_cts.odb`` the figures were close (largest setup margin 29.60 ps at SS, inputs with margins
+within 0.0002 ps, 16 failing sides without margins and none with them at every corner). A first
+run on ``4_1_cts.odb``, before clock tree repair, also placed every input within 0.0003 ps, but
+``scan_out[0]`` read 21.2 ps worse than flat at SS, with and without margins, and failed the 20 ps
+pessimistic limit. The output margins there were zero as well, so that miss comes from the output
+load model.
+
+Flat timing has setup or hold at 73 port edges of the slow corner that the model has no table for:
+setup and hold at the clock ports, ``scan_en`` and ``scan_mode`` under case analysis, the falling
+edge of the five reset inputs (the model has the rising one only), and both edges of 25 register port
+bits (``reg_addr[0]``, ``reg_addr[1]`` and 23 of ``reg_wdata``), which have no setup arc in the model.
+``scripts/model_margin.tcl`` lists them and fails on none of them, since they are gaps of the model,
+not of its margins. We have not traced why ``write_timing_model`` leaves these arcs out.
 
 Run on the route-3-era database copy
 ------------------------------------
@@ -313,7 +463,7 @@ binary (``sta``, 3.1.0), which is not part of ``make handoff``. It read without 
 the reference within 0.0001 ps at every group and port. No other STA tool is installed on this
 machine, so no third tool has read the files.
 
-The model timing check failed at every corner:
+These models had no OCV margins yet, and the model timing check failed at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +497,7 @@ The model timing check failed at every corner:
      - 16, every input side
      - 16, every input side
 
-Every input reads better in the model because the models carry no OCV. ``write_timing_model`` sets
+Every input read better in the model because the models carried no OCV. ``write_timing_model`` sets
 the derates aside while it writes a model, as it does the port delays and loads, so its setup and hold
 arcs are nominal. Flat timing derates the data path late and the capture clock early (or the reverse
 for hold). A derate on the model's check arcs would scale the whole arc, not its data and clock
@@ -461,9 +611,12 @@ Open points
 
 - Neither database is signed off, and the views carry their misses. The views of the signed-off
   database have not been built.
-- The model timing check fails at every corner, because the models carry no OCV. Until they do, the
-  top must take the block's input setup and hold from flat timing, or add the gap of the table above
-  as margin. This stands as a miss of our own checks.
+- The OCV margins have been measured on pre-route databases only, with estimated parasitics. The
+  models of the final database with its SPEF have not been written or checked.
+- The output margins assume that the top derates the model's clock-to-output by 1.05 late. The
+  clock insertion arcs carry no OCV.
+- The model has no table for some edges that flat timing checks (the falling edge of the reset
+  inputs, 25 register port bits on ``5_1_grt.odb``). A top does not time them from the model.
 - The models do not carry output hold or the register port's bounds (see Model timing check).
 - The models cover the functional mode only. No model of the scan shift mode is written.
 - The plain constraints hold the reference registers' clock arrivals of one database, so they are
