@@ -306,11 +306,13 @@ foreach root {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
 global_connect
 
 # TRUNK WIRES
-# Trunk nets get double spacing on every layer and double width on M5. M6
-# allows no width between 0.032 and 0.16 um.
+# Trunk nets get double spacing on every layer at the default widths. A
+# double-width M5 wire breaks M5's rectangle-only rule where it meets a via,
+# and detailed routing could not clear those markers. M6 allows no width
+# between 0.032 and 0.16 um.
 create_ndr -name clock_trunk \
   -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-  -width {M2 0.018 M3 0.018 M4 0.024 M5 0.048 M6 0.032 M7 0.032}
+  -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 foreach name $::trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
