@@ -349,3 +349,11 @@ status gives the run that shows the fix, or what is still open.
      - None yet. The reset X simulation passes, and no netlist has shown it.
      - ``make x-sim``
      - open
+   * - 12
+     - The clock trunk's rule gave its nets double width on M5. Where such a wire meets a via, the shape
+       is no longer a rectangle, which M5's rectangle-only rule forbids. In the first release attempt
+       the detailed router left 45 to 102 Rect Only markers on 10 trunk nets through 50 iterations.
+     - Serious
+     - The trunk rule keeps double spacing but the default width on every layer (commit ``dd15571``).
+     - release-1
+     - see release-1
