@@ -11,7 +11,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ROUTE_NUM_CORES := $(shell sed -n 's/^ROUTE_NUM_CORES = //p' flow/config.mk)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route fill eco-extract eco final handoff signoff ci-place check-constraints check-floorplan early \
+.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route fill eco-extract eco final handoff signoff release ci-place check-constraints check-floorplan early \
   check-cases layout-image clean-flow
 
 all: place
@@ -169,7 +169,7 @@ handoff: final
 # The flow to GDS, signoff in both modes at both corners, our own checks
 # of the targets that signoff does not measure, and the hand-off views.
 # Every check runs, and the target fails at the end if any of them failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which make release reads.
 SIGNOFF_OUT = build/signoff/cni_rx
 SIGNOFF_ARGS ?=
 # The simulations and the views run beside sign-off, and the targets after
@@ -183,6 +183,12 @@ signoff: final
 	cat $(OWN_CHECKS_LOG); \
 	$(MAKE) targets || status=1; \
 	exit $$status
+
+# RELEASE
+# The release bars compare the figures with runs/signoff.csv, so they run
+# after a sign-off run that wrote the record, never in the same run.
+release:
+	signoff run signoff/cni_rx.toml --release -j 8 --out build/signoff/release
 
 # CHECKS
 ci-place: place check-constraints check-floorplan early
