@@ -8,9 +8,9 @@ are aligned, descrambled and CRC-checked into 256-bit flits at one flit per `cor
 mesh stop. Credits, retry requests and the acknowledgement go back to the link transmit block.
 The block is not signed off (see Status).
 
-<img src="runs/cni_rx_routed.png" width="480" alt="Routed layout of cni_rx, final database of signoff-4">
+<img src="runs/cni_rx_release.png" width="480" alt="Routed layout of cni_rx, final database of release-1">
 
-Routed layout, final database of signoff-4. Lanes enter on the south edge and the mesh ports leave on
+Routed layout, final database of release-1. Lanes enter on the south edge and the mesh ports leave on
 the north edge.
 
 The specification is the [cni_rx interface](doc/interface.rst) with the [cni_rx plan](doc/plan.rst).
@@ -67,11 +67,23 @@ the typical-only SRAM models and are estimates.
 
 ## Status
 
-**The design is not signed off.** Run signoff-4 ended SIGNOFF OPEN, and each of its misses stands in
-`signoff/pending` with its figure. Every miss has since been taken to its cause (cni_rx design review,
-section Closure), and the fixes are in the repository, but they have been judged only up to global
-routing (function-5, place-4, cts-6, route-8). No detailed route or sign-off has run on this state. The
-next step is one whole `make signoff` from an empty build folder.
+**The design is not signed off, and release 1.0 has not been cut.** The whole run release-1 (commit
+`dd15571`, from an empty build folder) ended `SIGNOFF FAIL` only because the RTL proof's pending row
+no longer covered a miss (now removed), with these checks open (runs/release-1.rst):
+
+| Open item | Best figure (release-1) | Cause |
+|---|---|---|
+| Setup, func SS | -0.5 ps on 2 of 37,226 endpoints | `mrsp_ready` to `u_response_port/data_payload[85]` |
+| Slew at SS | 84 pins, worst 0.433 ns (0.32 allowed) | response queue nets, no routed repair |
+| Clock slew at TT | 145.6 ps on 413 pins (60 allowed) | wide leaves over response queue entries |
+| Port skew at SS | 52.0 ps at `u_port_reset/u_second` (47.05 allowed) | one port register on a late leaf |
+| `core_clk` insertion and skew | 387.7 and 100.4 ps at SS, skew 82.4 ps at FF (350 and 80) | X-tree stages and delay buffers; three trunk forms tried |
+
+Hold passes in both modes at every corner, and routing, DRC, LVS, IR drop, power, bench, coverage,
+mutants, gate simulation, scan shift, X simulation, latency, the hand-off views with their checks and
+every other target pass. The release bars (`make release`) have not been run on this record. The
+table below still gives the figures of signoff-4 and earlier runs where release-1 has not replaced them.
+CI (`.ci/run`) took 14.5 minutes on a clean clone of commit `0fe62af`.
 
 Closed are the specification and review table, both Murphi models, the full-size RTL (frozen at
 `e1aff3b`, with four changes since, each with its reason in the plan's section RTL freeze), the
