@@ -93,3 +93,13 @@ buses, lanes 0 to 3: skew 74.2, 53.1, 73.3, 47.8 ps at SS and 40.0, 25.3, 40.0, 
 
 The layout picture ``runs/cni_rx_release.png`` is this run's final database, drawn by ``make
 layout-image-final`` and reduced as in route-7.
+
+Not done
+--------
+
+- ``make release`` (the release bars on this record) was not run, so release 1.0 is not cut and no tag
+  is set.
+- The misses above are small enough for the routed ECO stage (resizing on the two setup endpoints,
+  slew repair on the response queue nets, stronger leaves for the 413 clock pins), which has not run on
+  this database.
+- The integration notes and the hand-off notes still give the figures of earlier runs.
