@@ -11,11 +11,19 @@ Port behaviour is specified in the cni_rx interface, and the sizes and budgets a
 plan. The views themselves are described in cni_rx hand-off views. Corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The block is not signed off. The last whole sign-off run, signoff-4, ended SIGNOFF OPEN, and the fixes
-made since have been judged only up to global routing (runs function-5, cts-6 and route-8). Every figure
-that depends on a run stands in a table with the run that made it, and the last section says where a
-``make signoff`` run writes each one, so that the figures can be replaced by those of the release run.
-Figures of paths through an SRAM rest on the typical-only SRAM models and are estimates.
+The block is not signed off. In the release run, release-1, the sign-off step of ``make signoff`` stopped
+before its first check with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
+a run of your own``, because it was given ``--record`` and ``--release`` together. Sign-off then ran on
+the same build folder with ``--record`` alone, without the release bars, and ended ``SIGNOFF FAIL``: 24
+checks passed, ``rtl`` failed because its pending row no longer covers a failure, and ``slack``,
+``clocks`` and ``electrical`` are open. The scan shift, four-state simulation, latency check, hand-off
+views and ``make targets`` of release-1 ran beside and after it.
+
+Every figure that depends on a run names the run that made it. Unless another is named, that is
+release-1, the release run of the flow at commit ``dd15571`` (``make signoff`` with
+``SIGNOFF_ARGS="--record --release"`` from a clean checkout), and the last section says where in its
+build folder each figure was read. Figures of paths through an SRAM rest on the typical-only SRAM
+models and are estimates.
 
 Outline
 -------
@@ -63,9 +71,8 @@ overview only. Pins are ordered by edge (south, north, west, east) and then from
 south edges) or the south end (west and east edges). The script fails, and writes nothing, if a pin has
 no placement, lies off the outline, or sits on a layer outside M2 to M7.
 
-The database is the final one of run eco-4, on the RTL before function-5. The pin positions are set by
-``flow/pins.tcl``, which has not changed since, and the placed database of the current RTL and flow
-(``make place`` at commit ``8aadd75``) gives the same table, pin for pin.
+The database is the final one of release-1, and the first line below gives its MD5. Every pin row equals
+that of eco-4's final database, from which the previous table was made.
 
 .. include:: pin_order.rst
 
@@ -112,56 +119,68 @@ For the top this means:
 - Top-level timing should read the hand-off Liberty models, whose clock pins carry the block's insertion,
   rather than these budgets alone.
 
+Slack in the table is setup at SS and hold at FF, in functional mode.
+
 .. list-table:: Port timing
    :header-rows: 1
-   :widths: 28 14 14 30 14
+   :widths: 28 12 12 12 24 12
 
    * - Figure
      - Limit
      - SS
+     - FF
      - Note
      - Run
    * - Mesh outputs against 470 ps
      - slack >= 0
-     - -59.7 ps
-     - ``mrsp_data[175]``, the only failing output. The other outputs meet
-     - signoff-4
+     - +76.0 ps
+     - +34.4 ps
+     - Worst at ``mreq_valid`` (SS) and ``mrsp_data[99]`` (FF)
+     - release-1
+   * - ``mreq_ready`` into the block
+     - slack >= 0
+     - +52.0 ps
+     - +17.4 ps
+     -
+     - release-1
    * - ``mrsp_ready`` into the block
      - slack >= 0
-     - -59.2 ps
-     - Four response port clock gate enables. The RTL of function-5 takes ``ready`` off every gate
-       enable
-     - signoff-4
-   * - Mesh outputs after the RTL change
-     - slack >= 0
-     - met
-     - Every mesh output meets on the global routes after their repair. Not routed yet
-     - route-8 (A)
-   * - ``mrsp_ready`` and ``mreq_ready`` after the RTL change
-     - slack >= 0
-     - +141.8 ps, +183.9 ps
-     - At global placement, ideal clocks. ``ready`` reaches register inputs only
-     - function-5
+     - -0.5 ps
+     - +24.0 ps
+     - Fails at SS at the response port payload register ``data_payload[85]``
+     - release-1
    * - Transmit port outputs against 425 ps
      - slack >= 0
-     - met
-     - No ``tx_`` output among the failing endpoints
-     - signoff-4
+     - +136.0 ps
+     - +61.4 ps
+     -
+     - release-1
    * - Lane inputs against 400 ps and 40 ps
      - slack >= 0
-     - met
-     - No lane clock endpoint among the failing ones, setup or hold
-     - signoff-4
+     - +389.6 ps
+     - +10.9 ps
+     - Worst of the four lanes, ``lane2_valid`` (SS) and ``lane0_data[52]`` (FF)
+     - release-1
    * - Port register skew about the mean
      - 47.05 ps
-     - 58.5 ps
-     - 5 of 505 port registers, the response port's payload
-     - signoff-4
+     - 52.0 ps (fail)
+     - 45.5 ps
+     - ``u_port_reset/u_second``
+     - release-1
    * - Mean ``core_clk`` arrival at the port registers
      -
-     - 353.5 ps
-     - From sign-off's port skew check. Not recorded at FF
-     - eco-4
+     - 298.6 ps
+     - 192.1 ps
+     -
+     - release-1
+
+Sign-off reports the worst path of each mode and corner only. The slack of each port group was
+therefore measured in an OpenSTA session of its own on release-1's final database and extraction,
+reading ``constraints/func.sdc`` after the parasitics so that the port budgets take their reference pin
+from the extracted clock tree. Where sign-off reports the same path (``mrsp_ready`` at -0.5 ps, where 2
+of 37,226 endpoints miss, ``mreq_valid`` at +76.0 ps, ``mrsp_data[99]`` at +34.4 ps) the figures agree.
+The port register skew misses at SS (and at TT, 48.3 ps) only at ``u_port_reset/u_second``, the port
+reset synchronizer, 1 of 504 port registers.
 
 Transmit block port (west)
 --------------------------
@@ -224,18 +243,18 @@ Eight chains, each in one clock domain, so no chain needs a lockup latch:
      - ``rx_clk0`` to ``rx_clk3``
      - One lane's rx flops, in the lane's region
      - 739 each
-     - eco-4 (trace)
+     - release-1
    * - 4 to 7
      - ``core_clk``
      - Core flops in four balanced chains
-     - 3,663 each
-     - eco-4 (trace)
+     - 3,661 in chains 4 to 6, 3,660 in chain 7
+     - release-1
 
 Every flop is a scan flop except the twelve reset synchronizer cells, which stay out of the chains.
-ASAP7's scan flop has only an inverted output, so a chain inverts once for each flop, and every chain
-above, being of odd length, inverts. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. The chain
-lengths were traced on the final netlist of eco-4 (17,608 scan flops, all on a chain) with the chain
-trace of ``make scan-shift``, whose own run in signoff-4 recorded no lengths.
+ASAP7's scan flop has only an inverted output, so a chain inverts once for each flop. Chains 0 to 6 are
+of odd length and invert, and chain 7 does not. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it.
+The lengths were traced on the final netlist of release-1 (17,599 scan flops, all on a chain) by ``make
+scan-shift``, which then shifted 253 bits through every chain at 250 MHz.
 
 During shift the tester (or the top's test controller) must:
 
@@ -306,60 +325,71 @@ targets are 350 ps of insertion and 80 ps of skew in every domain.
      - FF skew
      - Run
    * - ``core_clk``
-     - 439.3 ps
-     - 122.7 ps
-     - 291.5 ps
-     - 101.3 ps
-     - signoff-4
+     - 387.7 ps (fail)
+     - 100.4 ps (fail)
+     - 265.0 ps
+     - 82.4 ps (fail)
+     - release-1
    * - ``rx_clk0``
-     - 197.1 ps
-     - 33.7 ps
-     - 117.7 ps
-     - 21.1 ps
-     - eco-4 (targets)
+     - 155.1 ps
+     - 26.9 ps
+     - 107.6 ps
+     - 23.5 ps
+     - release-1
    * - ``rx_clk1``
-     - 210.1 ps
-     - 38.4 ps
-     - 123.8 ps
-     - 23.7 ps
-     - eco-4 (targets)
+     - 165.2 ps
+     - 33.8 ps
+     - 103.8 ps
+     - 19.1 ps
+     - release-1
    * - ``rx_clk2``
-     - 199.9 ps
-     - 14.9 ps
-     - 118.9 ps
-     - 9.7 ps
-     - eco-4 (targets)
+     - 150.3 ps
+     - 28.0 ps
+     - 101.2 ps
+     - 23.7 ps
+     - release-1
    * - ``rx_clk3``
-     - 197.3 ps
-     - 29.5 ps
-     - 116.5 ps
-     - 17.1 ps
-     - eco-4 (targets)
-   * - ``rx_clk0`` to ``rx_clk3``
-     - 197.1 to 210.1 ps
-     - 14.9 to 38.7 ps
-     - not recorded
-     - not recorded
-     - signoff-4
+     - 147.2 ps
+     - 23.4 ps
+     - 97.5 ps
+     - 19.3 ps
+     - release-1
 
-Figures marked eco-4 (targets) were measured for these notes, because signoff-4 recorded the lane clocks
-and the Gray buses as ranges only. They come from ``make targets-clocks`` and ``make targets-gray`` on
-the final database of eco-4, with the flow's own extraction (``6_final.spef``) read for both corners
-where signoff-4 read sign-off's. The lane clock insertion at SS equals signoff-4's range, and the Gray
-bus figures lie within 1.2 ps of its ranges. ``core_clk`` reads 475.0 ps and 157.5 ps at SS, 304.1 ps and
-113.3 ps at FF on that database, worse than in signoff-4, because the routed repair of eco-4 put buffers
-on two SRAM clock nets and three clock leaves. Its ``core_clk`` figures are therefore not used.
+``core_clk`` misses the insertion target at SS (387.7 ps) and the skew target at both corners
+(100.4 ps at SS, 82.4 ps at FF). Every lane clock meets both targets at both corners.
 
-For the mesh stop and the transmit block, the figure to balance against is the mean ``core_clk``
-arrival at the port registers (353.5 ps at SS in eco-4, in the port timing table), not the insertion.
-The hand-off Liberty models carry the minimum and maximum insertion of each clock pin for the top's
-timing.
+For the mesh stop and the transmit block, the figure to balance against is the mean ``core_clk`` arrival
+at the port registers (298.6 ps at SS and 192.1 ps at FF in release-1, in the port timing table), not the
+insertion. The hand-off Liberty models carry the earliest and latest insertion of each clock pin for the
+top's timing, and the clock-to-output of each output at the constraints' 10 fF load:
 
-The flow now builds a clock structure of its own (run cts-6), which has not yet been routed. On the
-global routes right after the tree it read 313.3 to 404.5 ps on ``core_clk`` at SS (skew 91.1 ps) and
-201.9 to 277.0 ps at FF (skew 75.0 ps), and 151.7 to 169.6 ps of insertion on the lane clocks at SS. The
-release figures will therefore differ from those above, and ``core_clk`` insertion and skew at SS remain
-above their targets there.
+.. list-table:: Hand-off models
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS (``cni_rx_slow.lib``)
+     - FF (``cni_rx_fast.lib``)
+     - Run
+   * - ``core_clk`` insertion, earliest to latest
+     - 240.1 to 346.2 ps
+     - 158.7 to 243.8 ps
+     - release-1
+   * - ``rx_clk0`` to ``rx_clk3`` insertion, earliest to latest
+     - 97.2 to 146.1 ps
+     - 63.4 to 97.6 ps
+     - release-1
+   * - Mesh outputs, clock-to-output
+     - 389.1 to 633.4 ps
+     - 239.2 to 407.0 ps
+     - release-1
+   * - Transmit port outputs, clock-to-output
+     - 427.5 to 593.5 ps
+     - 264.7 to 388.5 ps
+     - release-1
+
+The 223 mesh outputs that are tied to a constant have no arc. The models' insertion is written without
+the OCV derates, so it reads below the insertion in the table above, which carries them.
 
 Gray buses
 ----------
@@ -384,35 +414,31 @@ The limits are 120 ps of skew and 600 ps of delay for every bus at both corners.
      - FF delay
      - Run
    * - ``g_lane[0].u_front_end``
-     - 63.3 ps
-     - 139.8 ps
-     - 30.1 ps
-     - 70.7 ps
-     - eco-4 (targets)
+     - 74.2 ps
+     - 148.4 ps
+     - 40.0 ps
+     - 74.1 ps
+     - release-1
    * - ``g_lane[1].u_front_end``
-     - 46.7 ps
-     - 94.2 ps
-     - 24.2 ps
-     - 48.3 ps
-     - eco-4 (targets)
+     - 53.1 ps
+     - 106.9 ps
+     - 25.3 ps
+     - 54.5 ps
+     - release-1
    * - ``g_lane[2].u_front_end``
-     - 109.7 ps
-     - 93.9 ps
-     - 73.1 ps
-     - 48.5 ps
-     - eco-4 (targets)
+     - 73.3 ps
+     - 103.5 ps
+     - 40.0 ps
+     - 52.2 ps
+     - release-1
    * - ``g_lane[3].u_front_end``
-     - 61.0 ps
-     - 105.7 ps
-     - 34.7 ps
-     - 54.9 ps
-     - eco-4 (targets)
-   * - The four buses
-     - 46.8 to 108.5 ps
-     - 94.2 to 139.8 ps
-     - 24.2 to 72.3 ps
-     - 48.3 to 70.7 ps
-     - signoff-4
+     - 47.8 ps
+     - 98.0 ps
+     - 25.8 ps
+     - 49.3 ps
+     - release-1
+
+Every bus meets both limits at both corners.
 
 No pointer runs from the core back to a lane. A lane never stalls, and overflow is judged in the core
 from the synchronized write pointer, because a returned read pointer would arrive up to three entries
@@ -493,7 +519,7 @@ horizontally, and M6 and M8 are joined through M7 straps in the block's own two 
        They join M6 to M8 and are not for the top
 
 These straps are drawn by ``flow/pdn.tcl`` from the outline and do not change with a run. The
-positions above are read from the final database of eco-4.
+positions above are read from the final database of release-1.
 
 The static drop was computed with the supply fed at fixed points on the M9 straps
 (``signoff/power_sources.toml``, written by ``scripts/bump_sources.tcl``). We assumed a flip-chip bump
@@ -514,20 +540,20 @@ own.
      - Run
    * - Static drop, VDD
      - 3% of 0.7 V
-     - 1.99%
-     - signoff-4
+     - 2.00%
+     - release-1
    * - Static drop, VSS
      - 3% of 0.7 V
-     - 2.84%, at the request queue's register file
-     - signoff-4
+     - 2.85%, at the request queue's register file
+     - release-1
    * - Power on the sustained workload at TT
      -
-     - 117.9 mW
-     - signoff-4
+     - 117.1 mW
+     - release-1
    * - Of it in the ten SRAMs
      -
      - 85.3 mW
-     - signoff-4
+     - release-1
    * - SRAM power assumed by the requirements
      -
      - 5 mW per ``fakeram_256x128`` and 3 mW per ``fakeregfile_128x64``, 38 mW for the ten
@@ -538,8 +564,8 @@ own.
      - signoff-2
 
 The block's drop is measured from ideal sources at those points, so the drop of the top's grid and bumps
-adds to it. The 3% limit must be shared between the block and the top, and with 2.84% on VSS the block
-leaves the top almost nothing of it. The share has not been set. The SRAM figures are the
+adds to it. The 3% limit must be shared between the block and the top. With 2.85% on VSS the block leaves
+the top almost nothing of it. The share has not been set. The SRAM figures are the
 requirements' assumption, not models of the macros, so the macro share of the power and the drop near the
 north row are estimates.
 
@@ -567,11 +593,11 @@ above M6, because M8 and M9 carry the supply.
      - 97 M7 tracks in each stripe (pitch 64 nm), 1,455 of the 4,354 tracks (33.4%)
      - ``flow/floorplan.tcl``
    * - Block's M7 use of its own two thirds
-     - 41.96% of the tracks, none in the reserved third
-     - signoff-4
+     - 39.92% of the tracks, none in the reserved third
+     - release-1
 
 The stripes lie at the same x positions in every copy placed in R0. They are read from the final database
-of eco-4 and follow from the outline alone.
+of release-1 and follow from the outline alone.
 
 .. list-table:: Stripe positions (um from the die's west edge)
    :header-rows: 1
@@ -668,20 +694,15 @@ Estimates:
   SRAM view.
 - The SRAM power, taken from the requirements' assumption of 5 and 3 mW a macro.
 - The supply points of the drop figure, which rest on an assumed bump array.
-- The figures from global routes (route-8, cts-6), which have no detailed route behind them.
 
 Open:
 
-- The block is not signed off. signoff-4 is the last whole run, and its open checks (setup and hold,
-  port skew and clock slew, slew and capacitance, the RTL proof) stand in ``signoff/pending``. The RTL and
-  flow fixes for them are judged at global routing only.
-- ``core_clk`` misses its insertion and skew targets (signoff-4, and cts-6 at SS on the global routes).
-- No detailed route, sign-off, scan shift or hand-off view has been made of the current RTL. The figures
-  in these notes come from the RTL before function-5.
-- The mean ``core_clk`` arrival at the port registers is recorded at SS only (eco-4), and there is no
-  figure of it at FF.
-- signoff-4 recorded the Gray buses and the lane clocks as ranges only. The figures of each bus and
-  each lane clock here are from eco-4's database and the flow's extraction, not from sign-off's.
+- The block is not signed off. release-1's sign-off ended ``SIGNOFF FAIL`` and was not run with the
+  release bars. ``signoff/pending`` still holds the rows of signoff-4, and its ``rtl`` row must go.
+- ``mrsp_ready`` misses setup at SS by 0.5 ps (2 endpoints of the response port payload).
+- Port register skew at SS and TT (``u_port_reset/u_second``), clock slew at TT (145.6 ps against
+  60 ps on 413 of 17,611 clock pins) and data slew (84 pins over 0.32 ns at SS) are open.
+- ``core_clk`` misses its insertion target at SS and its skew target at both corners.
 - The share of the 3% drop limit between the block and the top is not set, and no bump map of the SoC
   has been given.
 - The hand-off models cover the functional mode only. There is no model of the shift mode, no capture
@@ -693,8 +714,8 @@ Open:
 Sources of the figures
 ----------------------
 
-A ``make signoff`` run from a clean checkout writes every figure above. When a release run replaces these
-figures, each comes from:
+release-1 ran from a clean checkout in a build folder of its own (``build/`` below). The figures marked
+release-1 were read as follows, the others from the records of their runs.
 
 .. list-table::
    :header-rows: 1
@@ -702,24 +723,32 @@ figures, each comes from:
 
    * - Figures
      - Where in these notes
-     - Written by a ``make signoff`` run to
+     - Read from
    * - Pin positions, layers and groups
      - Pin order (included)
-     - ``doc/pin_order.rst`` and ``build/handoff/cni_rx_pins.csv``, from ``scripts/pin_table.tcl`` in
-       ``make handoff`` once its Makefile line is in
-   * - Port slack: mesh outputs, ``ready`` inputs, ``tx_`` outputs, lane inputs
+     - ``doc/pin_order.rst`` and ``build/handoff/cni_rx_pins.csv``, written by ``scripts/pin_table.tcl``
+       in ``make handoff``
+   * - Port slack of each port group
      - Port timing
-     - ``build/signoff/cni_rx/report.json``, check ``slack`` (items ``setup``, ``output_setup`` and
-       ``hold`` by mode and corner)
+     - An OpenSTA session on a copy of ``build/flow/results/asap7/cni_rx/base/6_final.odb`` with its
+       extraction at both corners, reading ``constraints/func.sdc`` after the parasitics: the worst
+       setup path at SS and hold path at FF to or from each port group. Worst paths of each mode and
+       corner in ``build/signoff/cni_rx/report.json``, check ``slack``
    * - Port register skew and the mean ``core_clk`` arrival
      - Port timing
-     - ``report.json``, check ``clocks``, item ``port_skew/func/SS/core_clk``, whose detail gave the
-       mean arrival in eco-4
+     - ``report.json``, check ``clocks``, items ``port_skew`` by mode, corner and clock
+   * - Static drop and power
+     - Power and drop
+     - ``report.json``, checks ``ir`` and ``power``
    * - Clock insertion and skew of each clock
      - Clock insertion and skew
      - ``build/targets/targets.txt`` (``clock_insertion_ps`` and ``clock_skew_ps`` by clock and corner),
        with the sinks in ``build/targets/logs/asap7/cni_rx/base/clock_tree_slow.log`` and
        ``clock_tree_fast.log``
+   * - Insertion and clock-to-output carried by the timing models
+     - Insertion delay
+     - ``build/handoff/cni_rx_slow.lib`` and ``cni_rx_fast.lib`` (``min_clock_tree_path`` and
+       ``max_clock_tree_path`` of each clock pin, ``rising_edge`` tables read at 10 fF)
    * - Gray bus skew and delay
      - Gray buses
      - ``build/targets/targets.txt`` (``gray_skew_ps`` and ``gray_delay_ps`` by bus and corner), each
@@ -727,23 +756,16 @@ figures, each comes from:
    * - Scan chain lengths
      - Scan chains
      - ``build/sim/scan_shift/run/trace.log`` (one ``chain`` line each), also in ``build/own_checks.log``
-   * - Static drop of each rail
-     - Power and drop
-     - ``report.json``, check ``ir``
-   * - Power on the workload and in the SRAMs
-     - Power and drop
-     - ``report.json``, check ``power``. With ``SIGNOFF_ARGS=--record`` the total is also ``power_mw``
-       in ``runs/signoff.csv``
+   * - Supply straps and M7 stripes
+     - Power, Reserved M7 stripes
+     - The special wires of ``VDD`` and ``VSS`` and the M7 obstructions of
+       ``build/flow/results/asap7/cni_rx/base/6_final.odb``
    * - M7 use of the block
      - Reserved M7 stripes
      - ``build/targets/targets.txt`` (``m7_block_track_pct``, ``m7_reserved_tracks_with_signal``)
-   * - Clock insertion carried by the timing models
-     - Insertion delay (text)
-     - ``build/handoff/cni_rx_slow.lib`` and ``cni_rx_fast.lib``
-   * - Verdict and open checks
+   * - Verdict
      - Introduction, Estimates and open items
-     - The last line of the sign-off run and ``report.json``, and the rows of ``signoff/pending``
+     - ``report.json`` (``verdict``) and the last line of the sign-off run
 
 The outline, the pin positions, the supply straps and the M7 stripes are set by the flow scripts and
-change only with them. The figures from global routes (route-8, cts-6) have no counterpart in a sign-off
-run and fall away once a routed run of the current RTL replaces them.
+change only with them.
