@@ -80,13 +80,10 @@ fill: route
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_vt_swap && \
 	    $(ORFS_RUN) do-5_route do-5_route.sdc'
 
-# ROUTED REPAIR (outside the sign-off chain)
+# ROUTED REPAIR
 # Repair with new and resized cells, on parasitics extracted in a session
 # of its own, and a detailed route of the nets whose pins changed. Its
-# result, 5_4_eco.odb, is not read by the final stage: in run eco-4 its
-# sign-off timing was worse than without it (setup -111 ps, hold -55 ps at
-# the request queue SRAM, whose clock net it had split), so it stays out of
-# the chain until that is mended.
+# result replaces the routed database that the final stage reads.
 eco-extract: fill
 	$(STAMP) $(STAMPS)/eco_extract $(RESULTS)/5_4_eco_before.spef \
 	  $(STAMPS)/fill flow/config.mk#DESIGN flow/extract.tcl -- \
@@ -100,15 +97,16 @@ eco: eco-extract
 	  constraints/func.sdc constraints/shift.sdc -- \
 	  sh -c 'rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_placed.odb && \
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    flow/eco_route.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS) $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES)'
+	    flow/eco_route.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS) $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) && \
+	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
 # The routed DEF's short, unextended wire ends are split into paths of
 # their own before streaming, since KLayout's DEF reader joins them and drops
 # the extension of the segment before (route-7).
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-final: fill
+final: eco
 	$(STAMP) $(STAMPS)/final $(RESULTS)/6_final.gds \
-	  $(STAMPS)/fill flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl \
+	  $(STAMPS)/eco flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl \
 	  scripts/def_split_short_ends.py -- \
 	  sh -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	    python3 scripts/def_split_short_ends.py $(RESULTS)/6_final.def $(TECH_LEF) && \

@@ -181,27 +181,25 @@ export VT_SWAP_SETUP_GUARD = 30
 
 # ROUTED REPAIR
 # New and resized cells on the routed database, and a detailed route of the
-# nets whose pins changed (flow/eco.tcl). A clock net whose register sinks
-# see more than ECO_CLOCK_SLEW ps of slew at the slow corner gets a clock
-# buffer for each group of those sinks that lie over ECO_CLOCK_SPLIT um from
-# its driver (groups ECO_CLOCK_GROUP um across). At 45 ps and with every
-# sink counted, the first try (run eco-4) split 157 groups, on the tree's
-# trunk nets and on leaves under the tracker's gate copies at 46 to 62 ps,
-# where sign-off found no slew miss; 90 ps keeps to the misses' scale (250
-# ps at TT in run signoff-4, against a limit of 60 ps). Each net on the
-# worst path to a failing setup endpoint is split the same way, by
-# ECO_DATA_SPLIT and ECO_DATA_GROUP. Slew and capacitance are repaired with
-# margins (percent) for the difference between the repair's estimate and
-# sign-off's extraction (452 slew misses at SS in run signoff-4, 274 in the
-# repair's count in run eco-3). Hold is repaired in func with a margin (ps),
-# then in shift, where ECO_HOLD_CELL pads what the repair leaves. Nets on
-# cells within ECO_NEIGHBOUR um of a changed cell in its row are routed
-# again with the touched ones; 0 routes the touched nets alone, since the
-# 2,498 neighbour nets of run eco-4 did not prevent its DRT-1231 stop.
-export ECO_CLOCK_SLEW = 90
-export ECO_CLOCK_SPLIT = 20
-export ECO_CLOCK_GROUP = 20
-export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# nets whose pins changed (flow/eco.tcl), ahead of the final stage. A port
+# register over ECO_PORT_SKEW ps from its clock's mean arrival at the slow
+# corner gets its leaf driver resized (sign-off allows 47.05 ps). A clock
+# leaf whose registers see over ECO_CLOCK_SLEW ps of slew at the slow corner
+# is split in two at the same depth: in run release-1, 413 response queue
+# registers saw over 60 ps at TT, sign-off's limit, and the global routes
+# of the same flow gave 498 over 75 ps at SS. Each net on the worst path to
+# a failing setup endpoint is split by ECO_DATA_SPLIT and ECO_DATA_GROUP.
+# Slew and capacitance are repaired with margins (percent) for the
+# difference between the repair's estimate and sign-off's extraction (452
+# slew misses at SS in run signoff-4, 274 in the repair's count in run
+# eco-3). Hold is repaired in func with a margin (ps), then in shift, where
+# ECO_HOLD_CELL pads what the repair leaves. Nets on cells within
+# ECO_NEIGHBOUR um of a changed cell in its row are routed again with the
+# touched ones; 0 routes the touched nets alone, since the 2,498 neighbour
+# nets of run eco-4 did not prevent its DRT-1231 stop.
+export ECO_PORT_SKEW = 35
+export ECO_PORT_PATTERNS = lane* mreq_* mrsp_* tx_*
+export ECO_CLOCK_SLEW = 75
 export ECO_DATA_SPLIT = 30
 export ECO_DATA_GROUP = 30
 export ECO_DATA_BUFFER = BUFx6f_ASAP7_75t_SL

@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set_routing_layers -clock M4-M6
 global_route -start_incremental
 
 # FAR SINKS
@@ -156,49 +157,234 @@ proc worst_sink_slew {sinks} {
   return $worst
 }
 
-# Clock nets: by the slew at their register and clock gate sinks, which
-# alone are split off; the tree's own buffers stay where they are, so that
-# no branch gains a level. A net that clocks an SRAM is left alone: in run
-# eco-4 the split reached two SRAM clock nets and took hold at the request
-# queue's read address to -55.5 ps at FF. The nets are listed before any
-# split, since each split adds one.
-proc split_clock_nets {} {
-  set cell $::env(ECO_CLOCK_BUFFER)
-  if {[get_lib_cells -quiet */$cell] eq ""} {
-    utl::error FLW 980 "Clock buffer $::env(ECO_CLOCK_BUFFER) not found."
-  }
+# CLOCK LEAVES
+# A leaf whose registers see more than ECO_CLOCK_SLEW ps of slew at the
+# slow corner is split in two along the longer side of its registers' box.
+# A copy of its driver, on the same input nets, takes the half farther from
+# the driver, and each driver moves to the centre of its half. Both stand at
+# the leaf's depth, so no register gains a stage (run eco-4 hung a buffer
+# under the leaf instead). A net that clocks an SRAM is left alone: in run
+# eco-4 a split there took hold at the request queue's read address to
+# -55.5 ps at FF. The leaves are listed before any split.
+set ::eco_rerouted [dict create]
+
+proc clock_leaf_candidates {} {
   set candidates {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
     }
     lassign [net_ends $net] driver sinks
-    set macros [lmap iterm $sinks {
-      if {![[[$iterm getInst] getMaster] isBlock]} continue
-      set iterm
-    }]
-    if {[llength $macros] > 0} {
+    if {$driver eq "" || [llength $sinks] < 2} {
       continue
     }
-    set registers [lmap iterm $sinks {
-      set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] && ![$master isBlock]} continue
-      set iterm
-    }]
-    if {$driver eq "" || [llength $registers] < 2} {
+    set master [[$driver getInst] getMaster]
+    if {![string match ICG* [$master getName]] && ![string match BUF* [$master getName]]} {
+      continue
+    }
+    set macro 0
+    set registers {}
+    foreach iterm $sinks {
+      set sink_master [[$iterm getInst] getMaster]
+      if {[$sink_master isBlock]} {
+        set macro 1
+      } elseif {[$sink_master isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {$macro || [llength $registers] != [llength $sinks]} {
       continue
     }
     set worst [worst_sink_slew $registers]
     if {$worst > $::env(ECO_CLOCK_SLEW)} {
-      lappend candidates [list $net $registers [format "%.1f ps of slew" $worst]]
+      lappend candidates [list $net $registers $worst]
     }
   }
-  set added 0
-  foreach candidate $candidates {
-    lassign $candidate net registers why
-    incr added [split_far_sinks $net $registers $::env(ECO_CLOCK_SPLIT) $::env(ECO_CLOCK_GROUP) $cell eco_clk $why]
+  return $candidates
+}
+
+proc halves {iterms} {
+  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [pin_xy $iterm] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] \
+    [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]
+}
+
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
   }
-  utl::info FLW 983 "[llength $candidates] clock nets over $::env(ECO_CLOCK_SLEW) ps of slew; $added clock buffers added."
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc place_at {inst xy} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round([lindex $xy 0] * $dbu - [$master getWidth] / 2)}] \
+    [expr {round([lindex $xy 1] * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc clone_clock_leaves {} {
+  set block [ord::get_db_block]
+  set candidates [clock_leaf_candidates]
+  set index 0
+  foreach candidate $candidates {
+    lassign $candidate net registers worst
+    set driver [[lindex [net_ends $net] 0] getInst]
+    lassign [halves $registers] first second
+    set origin [pin_xy [lindex [net_ends $net] 0]]
+    if {[distance $origin [centre_of $first]] > [distance $origin [centre_of $second]]} {
+      lassign [list $second $first] first second
+    }
+    set clone [odb::dbInst_create $block [$driver getMaster] eco_leaf_$index]
+    set output_net [odb::dbNet_create $block eco_leaf_net_$index]
+    $output_net setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        dict set ::eco_rerouted [[$iterm getNet] getName] [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $output_net
+      }
+    }
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+    dict set ::eco_rerouted [$net getName] $net
+    place_at $clone [centre_of $second]
+    place_at $driver [centre_of $first]
+    utl::info FLW 960 [format "%s (%.1f ps of slew): eco_leaf_%d takes %d of its %d registers." \
+      [$net getName] $worst $index [llength $second] [llength $registers]]
+    incr index
+  }
+  utl::info FLW 961 "[llength $candidates] clock leaves over $::env(ECO_CLOCK_SLEW) ps of slew split."
+}
+
+# PORT REGISTER CLOCKS
+# Sign-off holds the registers on port paths to within ECO_PORT_SKEW_LIMIT
+# ps of their clock's mean arrival at every corner. A port register further
+# than ECO_PORT_SKEW ps from the mean at the slow corner gets its leaf
+# driver resized to the candidate size that brings that leaf's port
+# registers nearest the mean (run release-1: a reset synchronizer on a
+# BUFx4f leaf, 52 ps late against 47.05).
+proc port_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach pattern $::env(ECO_PORT_PATTERNS) {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      } else {
+        lappend outputs $port
+      }
+    }
+  }
+  set registers [dict create]
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 8 \
+      -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc clock_arrivals {names} {
+  set arrivals {}
+  foreach name $names {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      continue
+    }
+    set clock [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$clock eq "" || $arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    lappend arrivals [list $name [get_full_name [lindex $clock 0]] $arrival]
+  }
+  return $arrivals
+}
+
+proc arrival_deviations {names} {
+  set arrivals [clock_arrivals $names]
+  set deviations {}
+  foreach clock [lsort -unique [lmap entry $arrivals {lindex $entry 1}]] {
+    set total 0.0
+    set count 0
+    foreach entry $arrivals {
+      if {[lindex $entry 1] eq $clock} {
+        set total [expr {$total + [lindex $entry 2]}]
+        incr count
+      }
+    }
+    set mean [expr {$total / $count}]
+    foreach entry $arrivals {
+      if {[lindex $entry 1] eq $clock} {
+        lappend deviations [list [lindex $entry 0] [expr {[lindex $entry 2] - $mean}]]
+      }
+    }
+  }
+  return $deviations
+}
+
+proc worst_deviation {names} {
+  set worst 0.0
+  foreach entry [arrival_deviations $names] {
+    set worst [expr {max($worst, abs([lindex $entry 1]))}]
+  }
+  return $worst
+}
+
+proc trim_port_leaves {} {
+  set block [ord::get_db_block]
+  set names [port_registers]
+  set leaves [dict create]
+  foreach entry [arrival_deviations $names] {
+    lassign $entry name deviation
+    if {abs($deviation) <= $::env(ECO_PORT_SKEW)} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    set driver [[lindex [net_ends $net] 0] getInst]
+    dict lappend leaves [$driver getName] $name
+    utl::info FLW 962 [format "Port register %s is %.1f ps from its clock's mean, on %s." $name $deviation [$driver getName]]
+  }
+  dict for {leaf members} $leaves {
+    set driver [$block findInst $leaf]
+    set kind [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLOCK_LEAF_GATES" : "CLOCK_LEAF_BUFFERS"}]
+    set best [$driver getMaster]
+    set best_error [worst_deviation $members]
+    foreach name $::env($kind) {
+      set master [[ord::get_db] findMaster $name]
+      $driver swapMaster $master
+      set error [worst_deviation $members]
+      if {$error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    $driver swapMaster $best
+    utl::info FLW 963 [format "%s: %s, its port registers within %.1f ps of the mean." $leaf [$best getName] $best_error]
+  }
+  utl::info FLW 964 "[llength $names] port registers, [dict size $leaves] leaves resized or kept."
 }
 
 # Data nets: those on the worst path to each failing setup endpoint.
@@ -237,7 +423,8 @@ proc split_setup_nets {} {
   utl::info FLW 986 "[dict size $nets] nets with far sinks on failing setup paths; $added buffers added."
 }
 
-split_clock_nets
+trim_port_leaves
+clone_clock_leaves
 split_setup_nets
 
 # SLEW, CAPACITANCE AND SETUP
@@ -367,6 +554,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $::eco_rerouted {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
