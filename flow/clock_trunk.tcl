@@ -359,6 +359,16 @@ proc latest_sink {inst} {
   return $latest
 }
 
+# The slew is read at the registers, where sign-off checks it, since a
+# leaf's wire adds to the edge at its far end.
+proc worst_slew {sinks} {
+  set worst 0.0
+  foreach sink $sinks {
+    set worst [expr {max($worst, [get_property [sta_pin $sink] slew_max])}]
+  }
+  return $worst
+}
+
 # Every leaf is tried in each size at once, so timing is updated once a
 # size rather than once a leaf.
 proc size_leaves {leaves candidates target slew_limit} {
@@ -370,7 +380,7 @@ proc size_leaves {leaves candidates target slew_limit} {
       set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
       lassign [sinks_of $inst] output sinks
       set delay [expr {[latest_sink $inst] - [arrival $input]}]
-      set slew [get_property [sta_pin $output] slew_max_rise]
+      set slew [worst_slew $sinks]
       lappend trial($inst) [expr {$slew > $slew_limit ? 1000 + $slew : abs($delay - $target)}]
     }
   }

@@ -107,11 +107,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Each clock gate is split into copies of at most 24 registers, in the
-# stronger LVT gate (flow/gate_clones.tcl).
+# Each clock gate is split into copies of at most 24 registers over at
+# most GATE_CLONE_SPAN_UM, in the stronger LVT gate (flow/gate_clones.tcl).
+# At 40 um a response queue entry's ten registers lay up to 38 by 28 um
+# apart, and the global routes gave 130 ps of slew at SS at the far ones
+# against 57 ps at the gate (498 clock pins over 75 ps). At 24 um, 232.
 export GATE_CLONE_SINKS = 24
 export GATE_CLONE_CELL = ICGx3_ASAP7_75t_L
-export GATE_CLONE_SPAN_UM = 40
+export GATE_CLONE_SPAN_UM = 24
 # Clock structure (flow/clock_trunk.tcl): leaf drivers of at most
 # CLOCK_LEAF_SINKS registers, sized from the lists to a delay of
 # CLOCK_LEAF_DELAY ps under CLOCK_LEAF_SLEW ps at SS, branch buffers over
