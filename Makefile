@@ -80,10 +80,13 @@ fill: route
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_vt_swap && \
 	    $(ORFS_RUN) do-5_route do-5_route.sdc'
 
-# ROUTED REPAIR
+# ROUTED REPAIR (outside the sign-off chain)
 # Repair with new and resized cells, on parasitics extracted in a session
 # of its own, and a detailed route of the nets whose pins changed. Its
-# result replaces the routed database that the final stage reads.
+# result replaces the routed database that the final stage reads, and the
+# final stage runs again at the next make final. It is kept out of the chain because its detailed
+# route passes over the whole die whatever the number of changed nets (2 h
+# in run eco-4).
 eco-extract: fill
 	$(STAMP) $(STAMPS)/eco_extract $(RESULTS)/5_4_eco_before.spef \
 	  $(STAMPS)/fill flow/config.mk#DESIGN flow/extract.tcl -- \
@@ -98,15 +101,15 @@ eco: eco-extract
 	  sh -c 'rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_placed.odb && \
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	    flow/eco_route.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS) $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) && \
-	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && rm -f $(STAMPS)/final'
 
 # The routed DEF's short, unextended wire ends are split into paths of
 # their own before streaming, since KLayout's DEF reader joins them and drops
 # the extension of the segment before (route-7).
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-final: eco
+final: fill
 	$(STAMP) $(STAMPS)/final $(RESULTS)/6_final.gds \
-	  $(STAMPS)/eco flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl \
+	  $(STAMPS)/fill flow/config.mk#DESIGN flow/config.mk#ROUTING flow/final_report.tcl flow/sram_names.tcl \
 	  scripts/def_split_short_ends.py -- \
 	  sh -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	    python3 scripts/def_split_short_ends.py $(RESULTS)/6_final.def $(TECH_LEF) && \

@@ -324,9 +324,10 @@ status gives the run that shows the fix, or what is still open.
        and rerouted 2,498 neighbour nets that did not prevent its DRT-1231 stop.
      - Minor
      - SRAM clock nets stay out of the clock split, and only the touched nets are routed again (commit
-       ``3d87ef7``). The stage stays outside the sign-off chain until a run needs it.
-     - not run since
-     - open
+       ``3d87ef7``). The stage now splits a leaf by a copy of its driver at the same depth instead of a
+       buffer under it, and it is in the sign-off chain ahead of the final stage.
+     - release-2
+     - see release-2
    * - 9
      - The skid form of the mesh port change (commit ``9c9e1a1``) raised the starting utilization on the
        fixed outline from 52.42% to 53.36%, outside 52 +/- 1.0%.
@@ -357,3 +358,30 @@ status gives the run that shows the fix, or what is still open.
      - The trunk rule keeps double spacing but the default width on every layer (commit ``dd15571``).
      - release-1
      - see release-1
+   * - 13
+     - Clock slew 145.6 ps at TT on 413 response queue registers (release-1, limit 60). A response queue
+       entry's gate copy drove ten registers spread over 38 by 28 um, and the leaf sizing read the slew at
+       the gate's output on placement parasitics, where every leaf passed.
+     - Serious
+     - Gate copies and leaf buffer groups span at most 24 um, and leaves are sized by the slew at their
+       registers (commit ``bea9e50``). The routed repair resizes or splits any leaf still over 75 ps at
+       SS on the extracted routes.
+     - cts-7 (498 to 232 clock pins over 75 ps at SS on the global routes), release-2
+     - see release-2
+   * - 14
+     - The port reset synchronizer's second flop, a port register through the mesh valid masks, arrived
+       52.0 ps after the port registers' mean at SS (release-1, limit 47.05). A delay buffer ahead of its
+       branch and a BUFx4f leaf made it late.
+     - Minor
+     - The routed repair resizes the leaf of any port register over 35 ps from the mean at SS, and
+       moves a register that the size cannot bring in to the nearest leaf buffer of its clock that
+       arrives within 25 ps of the mean.
+     - release-2
+     - see release-2
+   * - 15
+     - 84 slew violators at SS (release-1, worst 0.433 ns at a response queue input) and -0.5 ps of
+       setup from ``mrsp_ready``, after a global-route repair that had left none.
+     - Minor
+     - The routed repair runs slew, capacitance and setup repair on the extracted routes with margins.
+     - release-2
+     - see release-2

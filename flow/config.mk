@@ -184,7 +184,7 @@ export VT_SWAP_SETUP_GUARD = 30
 
 # ROUTED REPAIR
 # New and resized cells on the routed database, and a detailed route of the
-# nets whose pins changed (flow/eco.tcl), ahead of the final stage. A port
+# nets whose pins changed (flow/eco.tcl), outside the sign-off chain. A port
 # register over ECO_PORT_SKEW ps from its clock's mean arrival at the slow
 # corner gets its leaf driver resized (sign-off allows 47.05 ps). A clock
 # leaf whose registers see over ECO_CLOCK_SLEW ps of slew at the slow corner
@@ -202,6 +202,7 @@ export VT_SWAP_SETUP_GUARD = 30
 # nets of run eco-4 did not prevent its DRT-1231 stop.
 export ECO_PORT_SKEW = 35
 export ECO_PORT_PATTERNS = lane* mreq_* mrsp_* tx_*
+export ECO_PORT_REACH = 30
 export ECO_CLOCK_SLEW = 75
 export ECO_DATA_SPLIT = 30
 export ECO_DATA_GROUP = 30

@@ -26,6 +26,7 @@ proc eco_report {title} {
   report_worst_slack -min
   report_tns
   report_check_types -max_slew -max_capacitance -violators -format end
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 }
 eco_report "before"
 
@@ -158,10 +159,12 @@ proc worst_sink_slew {sinks} {
 }
 
 # CLOCK LEAVES
-# A leaf whose registers see more than ECO_CLOCK_SLEW ps of slew at the
-# slow corner is split in two along the longer side of its registers' box.
-# A copy of its driver, on the same input nets, takes the half farther from
-# the driver, and each driver moves to the centre of its half. Both stand at
+# A clock net whose registers or gate copies see more than ECO_CLOCK_SLEW
+# ps of slew at the slow corner first takes the smallest larger size of its
+# driver that meets it, which keeps every wire. Failing that, it is split
+# in two along the longer side of its sinks' box. A copy of its driver, on
+# the same input nets, takes the half farther from the driver, and each
+# driver moves to the centre of its half. Both stand at
 # the leaf's depth, so no register gains a stage (run eco-4 hung a buffer
 # under the leaf instead). A net that clocks an SRAM is left alone: in run
 # eco-4 a split there took hold at the request queue's read address to
@@ -175,7 +178,7 @@ proc clock_leaf_candidates {} {
       continue
     }
     lassign [net_ends $net] driver sinks
-    if {$driver eq "" || [llength $sinks] < 2} {
+    if {$driver eq "" || [llength $sinks] == 0} {
       continue
     }
     set master [[$driver getInst] getMaster]
@@ -186,9 +189,9 @@ proc clock_leaf_candidates {} {
     set registers {}
     foreach iterm $sinks {
       set sink_master [[$iterm getInst] getMaster]
-      if {[$sink_master isBlock]} {
+      if {[$sink_master isBlock] || [string match sram_clock_* [[$iterm getInst] getName]]} {
         set macro 1
-      } elseif {[$sink_master isSequential]} {
+      } elseif {[$sink_master isSequential] || [string match ICG* [$sink_master getName]]} {
         lappend registers $iterm
       }
     }
@@ -233,13 +236,43 @@ proc place_at {inst xy} {
   $inst setPlacementStatus PLACED
 }
 
+# Returns 1 when a larger size meets the slew limit.
+proc upsize_leaf {driver registers} {
+  set master [$driver getMaster]
+  set kind [expr {[string match ICG* [$master getName]] ? "CLOCK_LEAF_GATES" : "CLOCK_LEAF_BUFFERS"}]
+  set sizes $::env($kind)
+  set start [lsearch -exact $sizes [$master getName]]
+  if {$start < 0} {
+    return 0
+  }
+  foreach name [lrange $sizes [expr {$start + 1}] end] {
+    $driver swapMaster [[ord::get_db] findMaster $name]
+    set worst [worst_sink_slew $registers]
+    if {$worst <= $::env(ECO_CLOCK_SLEW)} {
+      utl::info FLW 965 [format "%s: %s, %.1f ps of slew." [$driver getName] $name $worst]
+      return 1
+    }
+  }
+  $driver swapMaster $master
+  return 0
+}
+
 proc clone_clock_leaves {} {
   set block [ord::get_db_block]
   set candidates [clock_leaf_candidates]
   set index 0
+  set resized 0
   foreach candidate $candidates {
     lassign $candidate net registers worst
     set driver [[lindex [net_ends $net] 0] getInst]
+    if {[upsize_leaf $driver $registers]} {
+      incr resized
+      continue
+    }
+    if {[llength $registers] < 2} {
+      utl::warn FLW 966 [format "%s (%.1f ps of slew): one sink, left as it is." [$net getName] $worst]
+      continue
+    }
     lassign [halves $registers] first second
     set origin [pin_xy [lindex [net_ends $net] 0]]
     if {[distance $origin [centre_of $first]] > [distance $origin [centre_of $second]]} {
@@ -267,12 +300,13 @@ proc clone_clock_leaves {} {
       [$net getName] $worst $index [llength $second] [llength $registers]]
     incr index
   }
-  utl::info FLW 961 "[llength $candidates] clock leaves over $::env(ECO_CLOCK_SLEW) ps of slew split."
+  utl::info FLW 961 "[llength $candidates] clock leaves over $::env(ECO_CLOCK_SLEW) ps of slew:\
+    $resized resized, $index split."
 }
 
 # PORT REGISTER CLOCKS
-# Sign-off holds the registers on port paths to within ECO_PORT_SKEW_LIMIT
-# ps of their clock's mean arrival at every corner. A port register further
+# Sign-off holds the registers on port paths to within 5% of the period
+# (47.05 ps) of their clock's mean arrival at every corner. A port register further
 # than ECO_PORT_SKEW ps from the mean at the slow corner gets its leaf
 # driver resized to the candidate size that brings that leaf's port
 # registers nearest the mean (run release-1: a reset synchronizer on a
@@ -323,32 +357,28 @@ proc clock_arrivals {names} {
   return $arrivals
 }
 
-proc arrival_deviations {names} {
-  set arrivals [clock_arrivals $names]
-  set deviations {}
-  foreach clock [lsort -unique [lmap entry $arrivals {lindex $entry 1}]] {
-    set total 0.0
-    set count 0
-    foreach entry $arrivals {
-      if {[lindex $entry 1] eq $clock} {
-        set total [expr {$total + [lindex $entry 2]}]
-        incr count
-      }
-    }
-    set mean [expr {$total / $count}]
-    foreach entry $arrivals {
-      if {[lindex $entry 1] eq $clock} {
-        lappend deviations [list [lindex $entry 0] [expr {[lindex $entry 2] - $mean}]]
-      }
-    }
+proc clock_means {names} {
+  set means [dict create]
+  foreach entry [clock_arrivals $names] {
+    lassign $entry name clock arrival
+    dict lappend means $clock $arrival
   }
-  return $deviations
+  dict for {clock values} $means {
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    dict set means $clock [expr {$total / [llength $values]}]
+  }
+  return $means
 }
 
-proc worst_deviation {names} {
+# The largest distance of the given registers from their clocks' means.
+proc worst_deviation {names means} {
   set worst 0.0
-  foreach entry [arrival_deviations $names] {
-    set worst [expr {max($worst, abs([lindex $entry 1]))}]
+  foreach entry [clock_arrivals $names] {
+    lassign $entry name clock arrival
+    set worst [expr {max($worst, abs($arrival - [dict get $means $clock]))}]
   }
   return $worst
 }
@@ -356,13 +386,15 @@ proc worst_deviation {names} {
 proc trim_port_leaves {} {
   set block [ord::get_db_block]
   set names [port_registers]
+  set means [clock_means $names]
   set leaves [dict create]
-  foreach entry [arrival_deviations $names] {
-    lassign $entry name deviation
+  foreach entry [clock_arrivals $names] {
+    lassign $entry name clock arrival
+    set deviation [expr {$arrival - [dict get $means $clock]}]
     if {abs($deviation) <= $::env(ECO_PORT_SKEW)} {
       continue
     }
-    set net [[[$block findInst $name] findITerm CLK] getNet]
+    set net [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]
     set driver [[lindex [net_ends $net] 0] getInst]
     dict lappend leaves [$driver getName] $name
     utl::info FLW 962 [format "Port register %s is %.1f ps from its clock's mean, on %s." $name $deviation [$driver getName]]
@@ -371,11 +403,11 @@ proc trim_port_leaves {} {
     set driver [$block findInst $leaf]
     set kind [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLOCK_LEAF_GATES" : "CLOCK_LEAF_BUFFERS"}]
     set best [$driver getMaster]
-    set best_error [worst_deviation $members]
+    set best_error [worst_deviation $members $means]
     foreach name $::env($kind) {
       set master [[ord::get_db] findMaster $name]
       $driver swapMaster $master
-      set error [worst_deviation $members]
+      set error [worst_deviation $members $means]
       if {$error < $best_error} {
         set best $master
         set best_error $error
@@ -385,6 +417,64 @@ proc trim_port_leaves {} {
     utl::info FLW 963 [format "%s: %s, its port registers within %.1f ps of the mean." $leaf [$best getName] $best_error]
   }
   utl::info FLW 964 "[llength $names] port registers, [dict size $leaves] leaves resized or kept."
+
+  # A register that its leaf's size cannot bring within ECO_PORT_SKEW moves
+  # to the nearest leaf buffer of its clock, within ECO_PORT_REACH um, whose
+  # registers arrive within ECO_PORT_SKEW - 10 ps of the mean. In release-1's
+  # flow the port reset synchronizer's lateness came from a delay buffer
+  # ahead of its branch, which no leaf size undoes.
+  foreach entry [clock_arrivals $names] {
+    lassign $entry name clock arrival
+    if {abs($arrival - [dict get $means $clock]) > $::env(ECO_PORT_SKEW)} {
+      rehang_register $name [dict get $means $clock]
+    }
+  }
+}
+
+proc leaf_arrival {net} {
+  set sinks [lindex [net_ends $net] 1]
+  if {[llength $sinks] == 0} {
+    return ""
+  }
+  return [get_property [iterm_pin [lindex $sinks 0]] arrival_max_rise]
+}
+
+proc rehang_register {name mean} {
+  set block [ord::get_db_block]
+  set clock_pin [sta::sta_to_db_pin [get_pins $name/CLK]]
+  set old_net [$clock_pin getNet]
+  set old_driver [[lindex [net_ends $old_net] 0] getInst]
+  if {![regexp {^clock_leaf_(.+)_[0-9]+$} [$old_driver getName] -> root]} {
+    utl::warn FLW 967 "$name hangs on [$old_driver getName], not a leaf buffer; left as it is."
+    return
+  }
+  set origin [pin_xy $clock_pin]
+  set best ""
+  set best_distance $::env(ECO_PORT_REACH)
+  foreach inst [$block getInsts] {
+    if {![string match clock_leaf_${root}_* [$inst getName]] || $inst eq $old_driver} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set arrival [leaf_arrival $net]
+    if {$arrival eq "" || abs($arrival - $mean) > $::env(ECO_PORT_SKEW) - 10} {
+      continue
+    }
+    set distance [distance $origin [pin_xy [$inst findITerm Y]]]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 968 "$name: no leaf of $root near the mean within $::env(ECO_PORT_REACH) um; left as it is."
+    return
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  dict set ::eco_rerouted [$old_net getName] $old_net
+  dict set ::eco_rerouted [$best getName] $best
+  utl::info FLW 969 [format "%s moves from %s to %s, %.1f um away." $name [$old_net getName] [$best getName] $best_distance]
 }
 
 # Data nets: those on the worst path to each failing setup endpoint.
@@ -428,10 +518,13 @@ clone_clock_leaves
 split_setup_nets
 
 # SLEW, CAPACITANCE AND SETUP
-# The scan enables stay out of the repair, as in the tree step. Pin swaps
-# and buffer removal are barred: they change a net's pins without a new,
-# moved or resized cell, which the wire removal below would miss.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# The scan enables stay out of the repair, as in the tree step. scan_mode
+# keeps its case here, since freed it opens the reset synchronizers' bypass
+# from core_rst_n to the mesh valid outputs, a path that neither mode
+# times (-82.2 ps in the first try of this stage). Pin swaps and buffer
+# removal are barred: they change a net's pins without a new, moved or
+# resized cell, which the wire removal below would miss.
+unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) \
@@ -510,17 +603,17 @@ unset_case_analysis [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_
 unset_path_exceptions -hold -to $other_ends
 unset_path_exceptions -hold -to [all_outputs]
 read_sdc $::env(FLOW_SDC_FILE)
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports {scan_en scan_mode}]
 eco_report "after the repair, on estimated parasitics for the changed nets"
 
 # LEGALIZING
-# Unchanged cells stay put, so that only new and resized ones move.
+# Unchanged cells stay put, so that only new, resized and moved ones move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $before $name] eq [cell_key $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -302,6 +302,27 @@ count unless the row says sign-off.
      - not routed
      - A: 6 slew and 0 capacitance violators at SS after the repair; 978,557 um of wire (B 1,085,566)
      - :doc:`route-8`
+   * - release-1
+     - whole run from an empty build folder to sign-off (commit ``dd15571``), with ``--record``
+     - -0.5 at sign-off (2 endpoints, from ``mrsp_ready``); +3.5 after the global-route repair
+     - 0.0 after the global-route repair
+     - +7.1 at FF at sign-off
+     - none
+     - 0 (router); sign-off drc passes
+     - 84 slew violators at SS, clock slew 145.6 ps at TT on 413 pins, port skew 52.0 ps at one
+       register; 807,251 um of wire
+     - :doc:`release-1`
+   * - cts-7
+     - the tree with gate copies over at most 24 um and leaves sized by their registers' slew, to the
+       global routes (commit ``bea9e50``, 6 threads), beside release-1's flow on the same placement
+     - +4.6 after the global-route repair (-65.5 before, against -102.4)
+     - 0.0 after the repair (-1,918 before, against -4,282)
+     - -7.0 at FF after the repair (SRAM write address)
+     - none
+     - not routed
+     - 1,604 gate leaves (825 before); clock pins over 75 ps at SS 232 (498), ``core_clk`` registers
+       319.0 to 400.3 ps at SS (319.7 to 413.3)
+     - :doc:`cts-7`
 
 Build and CI times
 ------------------
