@@ -323,6 +323,17 @@ count unless the row says sign-off.
      - 1,604 gate leaves (825 before); clock pins over 75 ps at SS 232 (498), ``core_clk`` registers
        319.0 to 400.3 ps at SS (319.7 to 413.3)
      - :doc:`cts-7`
+   * - eco-5
+     - the routed repair's leaf and port register steps on release-1's routed database (commit
+       ``7fcf581``), to legalization; detailed route not run
+     - -10.2 before, +6.2 after on the flow's extraction and estimates
+     - -136.9 before, 0 after
+     - +7.1 before, +5.4 after
+     - not routed
+     - not routed
+     - 104 clock leaves over 75 ps at SS (57 resized, 47 split), port reset synchronizer moved to a
+       leaf near the mean, 605 nets touched
+     - :doc:`eco-5`
 
 Build and CI times
 ------------------
