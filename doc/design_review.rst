@@ -325,9 +325,9 @@ status gives the run that shows the fix, or what is still open.
      - Minor
      - SRAM clock nets stay out of the clock split, and only the touched nets are routed again (commit
        ``3d87ef7``). The stage now splits a leaf by a copy of its driver at the same depth instead of a
-       buffer under it, and it is in the sign-off chain ahead of the final stage.
-     - release-2
-     - see release-2
+       buffer under it. It stays outside the sign-off chain, since its detailed route took 2 h in eco-4.
+     - eco-5 (to legalization)
+     - open
    * - 9
      - The skid form of the mesh port change (commit ``9c9e1a1``) raised the starting utilization on the
        fixed outline from 52.42% to 53.36%, outside 52 +/- 1.0%.
@@ -366,8 +366,8 @@ status gives the run that shows the fix, or what is still open.
      - Gate copies and leaf buffer groups span at most 24 um, and leaves are sized by the slew at their
        registers (commit ``bea9e50``). The routed repair resizes or splits any leaf still over 75 ps at
        SS on the extracted routes.
-     - cts-7 (498 to 232 clock pins over 75 ps at SS on the global routes), release-2
-     - see release-2
+     - cts-7 (498 to 232 clock pins over 75 ps at SS on the global routes)
+     - better at global route; release-2 did not reach sign-off
    * - 14
      - The port reset synchronizer's second flop, a port register through the mesh valid masks, arrived
        52.0 ps after the port registers' mean at SS (release-1, limit 47.05). A delay buffer ahead of its
@@ -375,13 +375,16 @@ status gives the run that shows the fix, or what is still open.
      - Minor
      - The routed repair resizes the leaf of any port register over 35 ps from the mean at SS, and
        moves a register that the size cannot bring in to the nearest leaf buffer of its clock that
-       arrives within 25 ps of the mean.
-     - release-2
-     - see release-2
+       arrives within 25 ps of the mean. With the tree of cts-7 it reads 21.7 ps on the global routes.
+     - cts-7, eco-5 (the move found and made, to legalization)
+     - open
    * - 15
      - 84 slew violators at SS (release-1, worst 0.433 ns at a response queue input) and -0.5 ps of
-       setup from ``mrsp_ready``, after a global-route repair that had left none.
+       setup from ``mrsp_ready``, after a global-route repair that had left none. 82 of the 90 violators
+       on the flow's extraction are on one net from a BUFx10 placement buffer to 128 response queue
+       gates, and 7 on a 21-sink tracker net.
      - Minor
-     - The routed repair runs slew, capacitance and setup repair on the extracted routes with margins.
-     - release-2
-     - see release-2
+     - None in the chain yet. A fanout limit in the repair before the tree would split such nets while
+       cells can still move. The routed repair runs slew and setup repair on the extracted routes.
+     - eco-5
+     - open

@@ -334,15 +334,25 @@ count unless the row says sign-off.
      - 104 clock leaves over 75 ps at SS (57 resized, 47 split), port reset synchronizer moved to a
        leaf near the mean, 605 nets touched
      - :doc:`eco-5`
+   * - release-2
+     - whole run with cts-7's tree (commit ``7fcf581``); stopped in detailed routing at landing
+     - +4.6 after the global-route repair
+     - 0.0 after the global-route repair
+     - -7.0 at FF after the global-route repair
+     - none
+     - 42 router violations after eight passes, still routing
+     - not reached sign-off
+     - :doc:`release-2`
 
 Build and CI times
 ------------------
 
-``make signoff`` took about five hours on this machine in route-7 and signoff-3: an hour from synthesis
-to the end of global routing on eight threads, 2 h 8 min of detailed routing on fourteen, a few minutes
-for the flavour swaps and fill cells, about ten minutes for the final report and GDS, and 55 minutes of
-sign-off. ``make eco`` took 3 h 31 min in eco-4, outside that chain.
+``make signoff`` took about five hours on this machine in route-7 and signoff-3. In the rerun of
+release-1's flow at commit ``1d375e4`` (cts-7), from an empty build folder and beside the cts-7 trial
+and later release-2 on the same 15 cores, synthesis to global placement took 24 minutes, the tree and
+its repair 13, global routing with its repair 43, detailed routing about 95 (14 threads) and the
+flavour swaps and fill cells 14. Release-2's detailed routing took 25 minutes for its first pass
+alone. Sign-off took 22 minutes in release-1. ``make eco`` took 3 h 31 min in eco-4, outside the
+chain.
 
-``.ci/run`` on a clean clone took 36 minutes at commit ``545f2f4`` (2,147 s) and 34 minutes at commit
-``027d4ee`` (2,039 s, 92 and 11 failing cases seen to fail). Synthesis and timing-driven global
-placement take about 25 minutes of it, beside the function checks, so CI stays above its 20-minute aim.
+The last landed state passed ``.ci/run`` on a clean clone in 1,051 s.
