@@ -141,6 +141,14 @@ export CLOCK_MACRO_BUFFER = BUFx12_ASAP7_75t_L
 # Setup repair after the tree is bounded in passes, near the 417 that took
 # 25 minutes in run cts-3, since -max_iterations did not bound them.
 export TREE_SETUP_PASSES = 400
+# Fanout limit of the electrical repairs after the tree and on the global
+# routes. On release-1's routed database 82 of the 84 slew misses at SS
+# (worst 433 ps, 320 allowed) lay on one net of 128 sinks spread over the
+# response queue, driven by a BUFx10 from placement, which the global
+# routes' estimate had passed with the 20% margin; 7 more on a 21-sink
+# tracker net. Splitting wide nets bounds each one's extent, and with it
+# the gap between estimated and extracted wire.
+export REPAIR_MAX_FANOUT = 32
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
@@ -156,7 +164,9 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
-export GRT_SLEW_MARGIN = 20
+# The slew margin is 30%: the 21-sink tracker net passed the 20% margin
+# at global route and gave 7 slew misses once extracted (release-1).
+export GRT_SLEW_MARGIN = 30
 export GRT_CAP_MARGIN = 20
 export GRT_SETUP_MARGIN = 5
 export GRT_SETUP_PASSES = 50

@@ -47,6 +47,9 @@ utl::info FLW 961 "Non-default rule taken off $released clock nets outside the t
 # path stays in the flow's constraints for the later repair steps.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
+# The fanout limit (REPAIR_MAX_FANOUT in the flow config) is the flow's
+# own: the sign-off constraints carry none.
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 repair_design_helper
 read_sdc $::env(FLOW_SDC_FILE)
 

@@ -64,7 +64,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 
 # SLEW AND CAPACITANCE
-# The margins cover the step from the global routes to the extracted wires.
+# The margins cover the step from the global routes to the extracted wires,
+# and the fanout limit is the tree repair's (REPAIR_MAX_FANOUT).
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 timed "repair_design" repair_design -slew_margin $::env(GRT_SLEW_MARGIN) \
   -cap_margin $::env(GRT_CAP_MARGIN) -verbose
 global_route -start_incremental
