@@ -266,8 +266,8 @@ status gives the run that shows the fix, or what is still open.
      - Serious
      - The beat registers run on the free clock with the load as their data enable, so ``ready`` reaches
        register inputs only (commit ``d70b843``). A skid entry was tried first and dropped for area.
-     - function-5 (bench, coverage, mutants, x-sim, ``ready`` cones on the placed database)
-     - fixed in RTL; sign-off timing waits for the next whole run
+     - function-5 (bench, coverage, mutants, x-sim, ``ready`` cones on the placed database), release-3
+     - fixed (release-3: no setup miss from ``mrsp_ready`` or ``mreq_ready``)
    * - 2
      - ``reg_rdata[31:23]`` were flops without reset that only ever load zero. The RTL proof found nine
        differences in cycle 0 (signoff-3, signoff-4).
@@ -366,8 +366,9 @@ status gives the run that shows the fix, or what is still open.
      - Gate copies and leaf buffer groups span at most 24 um, and leaves are sized by the slew at their
        registers (commit ``bea9e50``). The routed repair resizes or splits any leaf still over 75 ps at
        SS on the extracted routes.
-     - cts-7 (498 to 232 clock pins over 75 ps at SS on the global routes)
-     - better at global route; release-2 did not reach sign-off
+     - cts-7 (498 to 232 clock pins over 75 ps at SS on the global routes), release-3 (46 clock pins
+       over 60 ps at TT, worst 85.6 ps, against 413 and 145.6 ps)
+     - open, better
    * - 14
      - The port reset synchronizer's second flop, a port register through the mesh valid masks, arrived
        52.0 ps after the port registers' mean at SS (release-1, limit 47.05). A delay buffer ahead of its
@@ -376,15 +377,27 @@ status gives the run that shows the fix, or what is still open.
      - The routed repair resizes the leaf of any port register over 35 ps from the mean at SS, and
        moves a register that the size cannot bring in to the nearest leaf buffer of its clock that
        arrives within 25 ps of the mean. With the tree of cts-7 it reads 21.7 ps on the global routes.
-     - cts-7, eco-5 (the move found and made, to legalization)
-     - open
+     - cts-7, eco-5 (the move found and made, to legalization), release-3 (port skew passes at every
+       corner without the routed repair)
+     - fixed
    * - 15
      - 84 slew violators at SS (release-1, worst 0.433 ns at a response queue input) and -0.5 ps of
        setup from ``mrsp_ready``, after a global-route repair that had left none. 82 of the 90 violators
        on the flow's extraction are on one net from a BUFx10 placement buffer to 128 response queue
        gates, and 7 on a 21-sink tracker net.
      - Minor
-     - None in the chain yet. A fanout limit in the repair before the tree would split such nets while
-       cells can still move. The routed repair runs slew and setup repair on the extracted routes.
-     - eco-5
+     - A fanout limit of 32 on the electrical repairs after the tree and on the global routes, which
+       splits such nets while cells can still move, and a global-route slew margin of 30% in place of
+       20% (commit ``e1d7299``). The routed repair runs slew and setup repair on the extracted routes.
+     - eco-5, release-3 (12 slew violators at SS, 2 at TT, none at FF, against 84, 81 and 89)
+     - open, better; see row 16
+   * - 16
+     - The fanout limit of row 15 strung its buffers in series behind the placement buffers on the flit
+       kind and flit body nets from ``u_link_control`` to the tracker's match: nine buffers from 0.42 to
+       0.94 ns in sign-off's worst path. Setup at SS went from -0.5 ps (release-1) to -37.1 ps on 2
+       endpoints (release-3), -26.6 ps already on the global routes.
+     - Serious
+     - None run yet. A shallow buffer tree on those nets in place of the chain, or the limit kept off nets
+       that placement has already buffered, judged at global route; the routed repair for what remains.
+     - release-3 (sign-off's setup path in func at SS)
      - open

@@ -11,19 +11,19 @@ Port behaviour is specified in the cni_rx interface, and the sizes and budgets a
 plan. The views themselves are described in cni_rx hand-off views. Corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The block is not signed off. In the release run, release-1, the sign-off step of ``make signoff`` stopped
-before its first check with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
-a run of your own``, because it was given ``--record`` and ``--release`` together. Sign-off then ran on
-the same build folder with ``--record`` alone, without the release bars, and ended ``SIGNOFF FAIL``: 24
-checks passed, ``rtl`` failed because its pending row no longer covers a failure, and ``slack``,
-``clocks`` and ``electrical`` are open. The scan shift, four-state simulation, latency check, hand-off
-views and ``make targets`` of release-1 ran beside and after it.
+The block is not signed off. The latest whole run, release-3 (``make signoff SIGNOFF_ARGS=--record``
+from a clean checkout of commit ``e1d7299`` with an empty build folder), ended ``SIGNOFF OPEN``: 25
+checks pass, and ``slack`` (setup -37.1 ps at SS on 2 of 38,005 endpoints), ``clocks`` (clock slew
+85.6 ps at TT on 46 clock pins) and ``electrical`` (12 slew violators at SS) are open. ``core_clk``
+misses its insertion and skew targets at SS. The release bars (``signoff run --release``) were run on the
+same build afterwards (runs/release-3.rst).
 
-Every figure that depends on a run names the run that made it. Unless another is named, that is
-release-1, the release run of the flow at commit ``dd15571`` (``make signoff`` with
-``SIGNOFF_ARGS="--record --release"`` from a clean checkout), and the last section says where in its
-build folder each figure was read. Figures of paths through an SRAM rest on the typical-only SRAM
-models and are estimates.
+Every figure that depends on a run names the run that made it. The clock and Gray bus tables and the pin
+order are release-3's. The other tables still give release-1's figures (commit ``dd15571``, the run
+before the clock tree change and the fanout limit); release-3's hand-off views are built from its own
+final database, and those tables are to be renewed from it. The last section says where in the build
+folder each figure was read. Figures of paths through an SRAM rest on the typical-only SRAM models and
+are estimates.
 
 Outline
 -------
@@ -71,8 +71,8 @@ overview only. Pins are ordered by edge (south, north, west, east) and then from
 south edges) or the south end (west and east edges). The script fails, and writes nothing, if a pin has
 no placement, lies off the outline, or sits on a layer outside M2 to M7.
 
-The database is the final one of release-1, and the first line below gives its MD5. Every pin row equals
-that of eco-4's final database, from which the previous table was made.
+The database is the final one of release-3, and the first line below gives its MD5. Every pin row equals
+that of release-1's final database, from which the previous table was made.
 
 .. include:: pin_order.rst
 
@@ -325,38 +325,38 @@ targets are 350 ps of insertion and 80 ps of skew in every domain.
      - FF skew
      - Run
    * - ``core_clk``
-     - 387.7 ps (fail)
-     - 100.4 ps (fail)
-     - 265.0 ps
-     - 82.4 ps (fail)
-     - release-1
+     - 382.9 ps (fail)
+     - 90.8 ps (fail)
+     - 261.9 ps
+     - 74.7 ps
+     - release-3
    * - ``rx_clk0``
-     - 155.1 ps
-     - 26.9 ps
-     - 107.6 ps
-     - 23.5 ps
-     - release-1
+     - 154.5 ps
+     - 28.1 ps
+     - 108.4 ps
+     - 25.5 ps
+     - release-3
    * - ``rx_clk1``
-     - 165.2 ps
-     - 33.8 ps
-     - 103.8 ps
-     - 19.1 ps
-     - release-1
+     - 165.0 ps
+     - 34.3 ps
+     - 103.5 ps
+     - 19.5 ps
+     - release-3
    * - ``rx_clk2``
-     - 150.3 ps
-     - 28.0 ps
-     - 101.2 ps
-     - 23.7 ps
-     - release-1
+     - 150.1 ps
+     - 25.6 ps
+     - 101.1 ps
+     - 21.7 ps
+     - release-3
    * - ``rx_clk3``
-     - 147.2 ps
-     - 23.4 ps
-     - 97.5 ps
-     - 19.3 ps
-     - release-1
+     - 145.6 ps
+     - 21.9 ps
+     - 97.2 ps
+     - 19.2 ps
+     - release-3
 
-``core_clk`` misses the insertion target at SS (387.7 ps) and the skew target at both corners
-(100.4 ps at SS, 82.4 ps at FF). Every lane clock meets both targets at both corners.
+``core_clk`` misses the insertion target (382.9 ps) and the skew target (90.8 ps) at SS, and meets both
+at FF. Every lane clock meets both targets at both corners.
 
 For the mesh stop and the transmit block, the figure to balance against is the mean ``core_clk`` arrival
 at the port registers (298.6 ps at SS and 192.1 ps at FF in release-1, in the port timing table), not the
@@ -414,29 +414,29 @@ The limits are 120 ps of skew and 600 ps of delay for every bus at both corners.
      - FF delay
      - Run
    * - ``g_lane[0].u_front_end``
-     - 74.2 ps
-     - 148.4 ps
-     - 40.0 ps
-     - 74.1 ps
-     - release-1
+     - 72.9 ps
+     - 146.0 ps
+     - 41.8 ps
+     - 73.8 ps
+     - release-3
    * - ``g_lane[1].u_front_end``
-     - 53.1 ps
-     - 106.9 ps
-     - 25.3 ps
-     - 54.5 ps
-     - release-1
+     - 59.8 ps
+     - 107.1 ps
+     - 34.0 ps
+     - 54.6 ps
+     - release-3
    * - ``g_lane[2].u_front_end``
-     - 73.3 ps
-     - 103.5 ps
-     - 40.0 ps
-     - 52.2 ps
-     - release-1
+     - 50.8 ps
+     - 102.9 ps
+     - 27.1 ps
+     - 51.8 ps
+     - release-3
    * - ``g_lane[3].u_front_end``
-     - 47.8 ps
-     - 98.0 ps
-     - 25.8 ps
-     - 49.3 ps
-     - release-1
+     - 47.1 ps
+     - 97.9 ps
+     - 26.0 ps
+     - 49.4 ps
+     - release-3
 
 Every bus meets both limits at both corners.
 

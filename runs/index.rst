@@ -343,6 +343,18 @@ count unless the row says sign-off.
      - 42 router violations after eight passes, still routing
      - not reached sign-off
      - :doc:`release-2`
+   * - release-3
+     - whole run from an empty build folder to sign-off (commit ``e1d7299``, release-2's flow with a
+       fanout limit of 32 and a 30% global-route slew margin), with ``--record``
+     - -37.1 at sign-off (2 endpoints, flit kind to the tracker's match through nine buffers in series);
+       -26.6 after the global-route repair
+     - -38.0 at sign-off; -50.9 after the global-route repair
+     - +5.6 at sign-off
+     - none
+     - 0 (router); sign-off drc passes
+     - 12 slew violators at SS, clock slew 85.6 ps at TT on 46 pins, port skew passes; ``core_clk``
+       382.9 ps insertion and 90.8 ps skew at SS; 811,717 um of wire
+     - :doc:`release-3`
 
 Build and CI times
 ------------------
@@ -355,4 +367,10 @@ flavour swaps and fill cells 14. Release-2's detailed routing took 25 minutes fo
 alone. Sign-off took 22 minutes in release-1. ``make eco`` took 3 h 31 min in eco-4, outside the
 chain.
 
-The last landed state passed ``.ci/run`` on a clean clone in 1,051 s.
+Release-3 (commit ``e1d7299``) ran alone on the machine from 01:28 to 06:28: synthesis to detailed
+placement 22 minutes, the tree 2, its repair 43 (the fanout repair and setup repair), global routing
+with its repair and shift hold 53, detailed routing 1 h 31.5 min (14 threads), flavour swaps and fill
+cells 5, the final stage about 7, and sign-off 53.6 minutes with the own checks beside it, then ``make
+targets`` about 10.
+
+The last landed state passed ``.ci/run`` on a clean clone in 2,108 s.

@@ -8,9 +8,9 @@ are aligned, descrambled and CRC-checked into 256-bit flits at one flit per `cor
 mesh stop. Credits, retry requests and the acknowledgement go back to the link transmit block.
 The block is not signed off (see Status).
 
-<img src="runs/cni_rx_release.png" width="480" alt="Routed layout of cni_rx, final database of release-1">
+<img src="runs/cni_rx_release.png" width="480" alt="Routed layout of cni_rx, final database of release-3">
 
-Routed layout, final database of release-1. Lanes enter on the south edge and the mesh ports leave on
+Routed layout, final database of release-3. Lanes enter on the south edge and the mesh ports leave on
 the north edge.
 
 The specification is the [cni_rx interface](doc/interface.rst) with the [cni_rx plan](doc/plan.rst).
@@ -20,73 +20,71 @@ every run that decided something.
 
 ## Targets and results
 
-The layout rows come from release-1, the last whole run that reached sign-off (`make signoff` from an
-empty build folder at commit `dd15571`, sign-off with `--record` on the same build), and its `make
-targets`. The function rows come from function-5 and two checks run alone on commit `8aadd75`, on the
-RTL that release-1 builds. Timing figures rest on the typical-only SRAM models and are estimates.
+The layout rows come from release-3, the latest whole run (`make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit `e1d7299` with an empty build folder), and its `make targets`. The function
+rows come from the same run's sign-off unless another run is named. Timing figures rest on the
+typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | function-5, release-1 | `bccde27`, `dd15571` |
-| Testbench runs | all pass | 17 of 17 | release-1 | `dd15571` |
-| Line and branch coverage | 90% | 100% | release-1 | `dd15571` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release-1 | `dd15571` |
-| Lane-to-lane skew at +/-300 ppm | 4 lane cycles | passes at 4 (see Demonstrations) | function-5, `+test=skew` alone | `bccde27`, `8aadd75` |
-| Lane pin to header queue write | at most 15 core cycles | 9 to 10 cycles, 10.08 with the pin phase; passes in release-1 | `make latency` alone, release-1 | `8aadd75`, `dd15571` |
-| Control outputs after reset, four-state | none unknown | pass | release-1 (`make x-sim`) | `dd15571` |
+| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | release-3 | `e1d7299` |
+| Testbench runs | all pass | 17 of 17 | release-3 | `e1d7299` |
+| Line and branch coverage | 90% | 100% (657 of 657, 300 of 300) | release-3 | `e1d7299` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release-3 | `e1d7299` |
+| Lane-to-lane skew at +/-300 ppm | 4 lane cycles | passes at 4 (bench `+test=skew`, see Demonstrations) | release-3 | `e1d7299` |
+| Lane pin to header queue write | at most 15 core cycles | passes (`LATENCY PASS limit 15`); 9 to 10 cycles, 10.08 with the pin phase in the run alone | release-3, `make latency` alone | `e1d7299`, `8aadd75` |
+| Control outputs after reset, four-state | none unknown | pass, 28 control outputs | release-3 (`make x-sim`) | `e1d7299` |
 | Murphi models | no error, under 5 min each | pass, 4,200,160 and 10,176,724 states | `make model` | `a0622c3` |
-| Synthesized size | 42,000 cells planned (estimate) | 57,732 cells, `ELASTIC_DEPTH` = 10 | release-1 | `dd15571` |
+| Synthesized size | 42,000 cells planned (estimate) | 57,732 cells, `ELASTIC_DEPTH` = 10 | release-3 | `e1d7299` |
 | Starting utilization | 52% | 52.59% of the 274.32 x 123.12 um core | function-5 (floorplan check) | `bccde27` |
-| Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die), 35,509.9 um2 of die | function-5 (floorplan check), release-1 | `bccde27`, `dd15571` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, `rtl` failed on a stale pending row (since removed), slack, clocks and electrical open | release-1 | `dd15571` |
-| Setup, sign-off timing | no negative slack | func -0.5 ps at SS on 2 of 37,226 endpoints; shift passes | release-1 | `dd15571` |
-| Hold, sign-off timing | no negative slack | passes in both modes at every corner, +7.1 ps at FF | release-1 | `dd15571` |
-| Slew and capacitance | no violator | 84 slew violators at SS (worst 0.433 ns), 81 at TT, 89 at FF; no capacitance violator | release-1 | `dd15571` |
-| Port skew at the port registers | at most 47.05 ps | 52.0 ps at SS and 48.3 ps at TT on 1 of 504; FF passes | release-1 | `dd15571` |
-| Clock slew at TT | at most 60 ps | 145.6 ps on 413 of 17,611 clock pins (response queue) | release-1 | `dd15571` |
-| `core_clk` skew | at most 80 ps | 100.4 ps at SS, 82.4 ps at FF | release-1 (`make targets`) | `dd15571` |
-| `core_clk` insertion | at most 350 ps | 387.7 ps at SS, 265.0 ps at FF | release-1 (`make targets`) | `dd15571` |
-| Lane clock skew and insertion | 80 and 350 ps | 19.1 to 33.8 ps; 147.2 to 165.2 ps at SS, 97.5 to 107.6 ps at FF | release-1 (`make targets`) | `dd15571` |
-| Gray bus skew at the first flop | at most 120 ps | 47.8 to 74.2 ps at SS, 25.3 to 40.0 ps at FF | release-1 (`make targets`) | `dd15571` |
-| Gray bus delay | at most 600 ps | 98.0 to 148.4 ps at SS, 49.3 to 74.1 ps at FF | release-1 (`make targets`) | `dd15571` |
-| Global routing | no overflow | none | release-1 | `dd15571` |
-| Routing, DRC and LVS at sign-off | no violation | pass (0 router violations) | release-1 | `dd15571` |
-| RTL proof of the netlist | every point proved | every output, register, clock, reset and macro input proved | release-1 | `dd15571` |
-| Gate-level simulation | every run passes | 20 of 20 | release-1 | `dd15571` |
-| Scan shift | every chain shifts | 8 chains of 253 bits on the final netlist | release-1 (`make scan-shift`) | `dd15571` |
-| Static IR drop | at most 3% a rail | 2.00% VDD, 2.85% VSS | release-1 | `dd15571` |
-| SLVT share | at most 28% of cells | 0.70% | release-1 (`make targets`) | `dd15571` |
-| M7 use by the block | two thirds of the tracks | 39.92% of the tracks, none in the reserved third | release-1 (`make targets`) | `dd15571` |
-| Routed utilization | at most 80% (our check) | 55.59% of the core | release-1 (`make targets`) | `dd15571` |
-| Power on the workload | none set | 117.1 mW at TT | release-1 | `dd15571` |
-| Hand-off views and their checks | every check passes | pass at SS, TT and FF, each case fails as required | release-1 (`make handoff`) | `dd15571` |
+| Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die), 35,509.9 um2 of die | release-3 | `e1d7299` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks and electrical open | release-3 | `e1d7299` |
+| Setup, sign-off timing | no negative slack | func -37.1 ps at SS on 2 of 38,005 endpoints; shift passes | release-3 | `e1d7299` |
+| Hold, sign-off timing | no negative slack | passes in both modes at every corner, +5.6 ps | release-3 | `e1d7299` |
+| Slew and capacitance | no violator | 12 slew violators at SS (worst 0.403 ns), 2 at TT, none at FF; no capacitance violator | release-3 | `e1d7299` |
+| Port skew at the port registers | at most 47.05 ps | passes at every corner | release-3 | `e1d7299` |
+| Clock slew at TT | at most 60 ps | 85.6 ps on 46 of 17,611 clock pins (response queue) | release-3 | `e1d7299` |
+| `core_clk` skew | at most 80 ps | 90.8 ps at SS, 74.7 ps at FF | release-3 (`make targets`) | `e1d7299` |
+| `core_clk` insertion | at most 350 ps | 382.9 ps at SS, 261.9 ps at FF | release-3 (`make targets`) | `e1d7299` |
+| Lane clock skew and insertion | 80 and 350 ps | 19.2 to 34.3 ps; 145.6 to 165.0 ps at SS, 97.2 to 108.4 ps at FF | release-3 (`make targets`) | `e1d7299` |
+| Gray bus skew at the first flop | at most 120 ps | 47.1 to 72.9 ps at SS, 26.0 to 41.8 ps at FF | release-3 (`make targets`) | `e1d7299` |
+| Gray bus delay | at most 600 ps | 97.9 to 146.0 ps at SS, 49.4 to 73.8 ps at FF | release-3 (`make targets`) | `e1d7299` |
+| Global routing | no overflow | none | release-3 | `e1d7299` |
+| Routing, DRC and LVS at sign-off | no violation | pass (0 router violations) | release-3 | `e1d7299` |
+| RTL proof of the netlist | every point proved | passes; 1 of 54,974 compare points (`u_link_control.held_good`) rests on 20,000 random cycles | release-3 | `e1d7299` |
+| Gate-level simulation | every run passes | 20 of 20 | release-3 | `e1d7299` |
+| Scan shift | every chain shifts | 8 chains of 253 bits on the final netlist | release-3 (`make scan-shift`) | `e1d7299` |
+| Static IR drop | at most 3% a rail | 2.00% VDD, 2.86% VSS | release-3 | `e1d7299` |
+| SLVT share | at most 28% of cells | 1.04% | release-3 (`make targets`) | `e1d7299` |
+| M7 use by the block | two thirds of the tracks | 41.02% of the tracks, none in the reserved third | release-3 (`make targets`) | `e1d7299` |
+| Routed utilization | at most 80% (our check) | 56.70% of the core | release-3 (`make targets`) | `e1d7299` |
+| Power on the workload | none set | 120.6 mW at TT (85.3 mW of it the SRAMs) | release-3 | `e1d7299` |
+| Hand-off views and their checks | every check passes | pass at SS, TT and FF, each case fails as required | release-3 (`make handoff`) | `e1d7299` |
 
 ## Status
 
-**The design is not signed off, and release 1.0 has not been cut.** The last whole run to reach
-sign-off is release-1 (runs/release-1.rst). Its sign-off ended `SIGNOFF FAIL` only because the RTL
-proof's pending row no longer covered a miss (the row has since been removed), with slack, clocks and
-electrical open. `make release` has not been run, since the release bars allow nothing open. The run
-after it, release-2 (commit `7fcf581`, runs/release-2.rst), carries the clock tree change below and was
-still in detailed routing when this state was landed, so none of its figures stand in the table.
+**The design is not signed off, and release 1.0 has not been cut.** The latest whole run is release-3
+(runs/release-3.rst). Its sign-off ended `SIGNOFF OPEN` with slack, clocks and electrical open and every
+other check passing; `make targets` leaves `core_clk`'s insertion and skew at SS open. The release bars (`make release`) were started on the same build once the record was
+written; runs/release-3.rst gives their verdict.
 
-| Open item | Best figure (release-1) | Cause | Done since |
+| Open item | Best figure | Cause | Next step |
 |---|---|---|---|
-| Setup, func SS | -0.5 ps on 2 of 37,226 endpoints | `mrsp_ready` to `u_response_port/data_payload[85]` | routed repair step (eco-5), not yet routed |
-| Slew at SS | 84 pins, worst 0.433 ns (0.32 allowed) | one 128-sink net in the response queue (`net6492`, a BUFx10 placement buffer) and one 21-sink tracker net, which global-route repair passed with its 20% margin (eco-5) | cause found; a fanout limit before the tree is the fix, not yet run |
-| Clock slew at TT | 145.6 ps on 413 pins (60 allowed) | response queue gate copies over ten registers 38 by 28 um apart | gate copies over at most 24 um, leaves sized by their registers' slew (cts-7: 498 to 232 clock pins over 75 ps at SS on the global routes); release-2 |
-| Port skew at SS | 52.0 ps at `u_port_reset/u_second` (47.05 allowed) | a delay buffer ahead of its branch and a BUFx4f leaf | 21.7 ps on cts-7's global routes; routed repair moves such a register to a leaf near the mean (eco-5) |
-| `core_clk` insertion and skew | 387.7 and 100.4 ps at SS, skew 82.4 ps at FF (350 and 80) | X-tree stages and delay buffers ahead of early branches | listed miss after three trunk forms (cts-5, cts-6); cts-7 read 319.0 to 400.3 ps at SS on the global routes |
+| Setup, func SS | -37.1 ps on 2 of 38,005 endpoints (release-3; release-1 -0.5 ps) | the fanout limit's buffers strung in series behind the placement buffers on `u_link_control/flit_kind[0]` to the tracker's match, nine buffers from 0.42 to 0.94 ns (design review, closure row 16) | a shallow buffer tree on those nets, judged at global route; routed repair for the rest |
+| Slew at SS and TT | 12 pins at SS, worst 0.403 ns (0.32 allowed), 2 at TT (release-3; release-1 84) | the two worst on a BUFx2 placement buffer net of 10 pins over 26 x 20 um in the response queue | routed repair (slew repair on the extracted routes) |
+| Clock slew at TT | 85.6 ps on 46 of 17,611 pins (60 allowed; release-1 145.6 ps on 413) | response queue entry registers on their gate copies' wires | routed repair (leaf resizing and splitting, eco-5) |
+| `core_clk` insertion and skew at SS | 382.9 and 90.8 ps (350 and 80); FF passes | X-tree stages and delay buffers ahead of early branches | listed miss after three trunk forms (cts-5, cts-6); cts-7's gate copies took skew from 100.4 ps |
 
-Hold passes in both modes at every corner in release-1, and routing, DRC, LVS, IR drop, power, bench,
-coverage, mutants, gate simulation, scan shift, X simulation, latency, the hand-off views with their
-checks and every other target pass. The integration notes give release-1's figures, and the hand-off
-notes those of their trial runs. CI (`.ci/run`) took 17.5 minutes (1,051 s) on a clean clone of the last landed state.
+Closed since release-1: port skew (passes at every corner), `core_clk` skew at FF, and the setup misses
+from `mrsp_ready`. Hold, routing, DRC, LVS, IR drop, power, bench, coverage, mutants, gate simulation,
+scan shift, X simulation, latency, the hand-off views with their checks and every other target pass.
+The integration notes give release-3's clock, Gray bus and pin figures and release-1's elsewhere. CI
+(`.ci/run`) took 2,108 s on a clean clone of the last landed state.
 
 Closed are the specification and review table, both Murphi models, the full-size RTL (frozen at
 `e1aff3b`, with the changes since each given with its reason in the plan's section RTL freeze), the
 testbench with its reference model, the constraints of both modes, the whole flow to GDS from an empty
-build folder, the hand-off views with their checks, and a whole sign-off run with routing, DRC, LVS,
+build folder, the hand-off views with their checks, and whole sign-off runs with routing, DRC, LVS,
 the drop, the RTL proof and the gate-level simulation passing.
 
 Also open:
@@ -94,11 +92,12 @@ Also open:
 - **Routed repair.** `make eco` stays outside the sign-off chain, since its detailed route passes over
   the whole die (2 h in eco-4). eco-5 ran its new steps (leaf resizing and splitting at the same depth,
   port register leaf trim and move) to legalization on release-1's database; no route or sign-off ran
-  on it. The nets its own edits change keep stale parasitics during its repair.
+  on it, nor has it run on release-3's. The nets its own edits change keep stale parasitics during its
+  repair.
 - **Mutant survivors.** Mutants 0, 19, 90, 101 and 104 survive because no test at the ports can tell
   them from the design (function-2).
-- **Macro power.** Sign-off counted 85.3 mW for the ten SRAMs in signoff-4, where the plan's power
-  budget assumed 38 mW. The drop passes with it.
+- **Macro power.** Sign-off counts 85.3 mW for the ten SRAMs, where the plan's power budget assumed
+  38 mW. The drop passes with it.
 - **`split_write_queue`.** Two register map flops have no reset (design review, closure row 11). The
   reset X simulation passes.
 
@@ -119,7 +118,8 @@ cycles apart in each half:
 Between the halves every lane reset is asserted and released, and the link aligns again. Each half then
 sends 5,000 flits with retries forbidden. The testbench checks every beat at the mesh ports against its
 reference model and, at the end, that every message was delivered. After each half no error bit may be
-set, and after the first `LINK_STATUS` must show the link aligned and up. The test passed in function-5
+set, and after the first `LINK_STATUS` must show the link aligned and up. The test passed in release-3's
+bench (17 of 17, commit `e1d7299`) and in function-5
 (commit `bccde27`). The lines below come from the same test run alone with `+verbose` on commit
 `8aadd75`, whose RTL and testbench are those of function-5 (Verilator 5.046):
 
@@ -140,14 +140,14 @@ the recovery.
 The four lane write pointers are the only Gray buses (plan, section Clocks and crossings). Skew is the
 spread of the arrivals at the first synchronizer flop of one bus, taken against the clock at each flop.
 Delay runs from the launch flop's clock pin to the first flop's D pin. `make targets` measures both on
-sign-off's SS and FF extractions. The figures are release-1 (commit `dd15571`)'s.
+sign-off's SS and FF extractions. The figures are release-3 (commit `e1d7299`)'s.
 
 | Gray bus | Skew at SS | Skew at FF | Delay at SS | Delay at FF |
 |---|---|---|---|---|
-| lane 0 (`g_lane[0].u_front_end`) | 74.2 ps | 40.0 ps | 148.4 ps | 74.1 ps |
-| lane 1 (`g_lane[1].u_front_end`) | 53.1 ps | 25.3 ps | 106.9 ps | 54.5 ps |
-| lane 2 (`g_lane[2].u_front_end`) | 73.3 ps | 40.0 ps | 103.5 ps | 52.2 ps |
-| lane 3 (`g_lane[3].u_front_end`) | 47.8 ps | 25.8 ps | 98.0 ps | 49.3 ps |
+| lane 0 (`g_lane[0].u_front_end`) | 72.9 ps | 41.8 ps | 146.0 ps | 73.8 ps |
+| lane 1 (`g_lane[1].u_front_end`) | 59.8 ps | 34.0 ps | 107.1 ps | 54.6 ps |
+| lane 2 (`g_lane[2].u_front_end`) | 50.8 ps | 27.1 ps | 102.9 ps | 51.8 ps |
+| lane 3 (`g_lane[3].u_front_end`) | 47.1 ps | 26.0 ps | 97.9 ps | 49.4 ps |
 | Limit | 120 ps | 120 ps | 600 ps | 600 ps |
 
 ## Building and testing
@@ -163,7 +163,7 @@ check-cases` shows that each check fails on its bad inputs in `tests/cases/`, an
 signoff/cni_rx.toml` in both modes at the three corners, with `make scan-shift`, `make x-sim`, `make
 latency` and `make handoff` beside it and `make targets` after it (Gray buses, clock insertion and skew
 per domain, SLVT share, utilization, M7 tracks). `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and
-`make release` runs the release bars against it afterwards. A whole run takes three to four hours on
+`make release` runs the release bars against it afterwards. A whole run took five hours in release-3 on
 this machine, with detailed routing on 14 threads (`ROUTE_NUM_CORES`), so it runs outside CI.
 Its misses stand in `signoff/pending`.
 
