@@ -367,7 +367,8 @@ flavour swaps and fill cells 14. Release-2's detailed routing took 25 minutes fo
 alone. Sign-off took 22 minutes in release-1. ``make eco`` took 3 h 31 min in eco-4, outside the
 chain.
 
-Release-3 (commit ``e1d7299``) ran alone on the machine from 01:28 to 06:28: synthesis to detailed
+Release-3 (commit ``e1d7299``) ran from 01:28 to 06:28, with three short single-thread readings of its global routes beside its
+detailed route: synthesis to detailed
 placement 22 minutes, the tree 2, its repair 43 (the fanout repair and setup repair), global routing
 with its repair and shift hold 53, detailed routing 1 h 31.5 min (14 threads), flavour swaps and fill
 cells 5, the final stage about 7, and sign-off 53.6 minutes with the own checks beside it, then ``make
