@@ -15,8 +15,8 @@ The block is not signed off. The latest whole run, release-3 (``make signoff SIG
 from a clean checkout of commit ``e1d7299`` with an empty build folder), ended ``SIGNOFF OPEN``: 25
 checks pass, and ``slack`` (setup -37.1 ps at SS on 2 of 38,005 endpoints), ``clocks`` (clock slew
 85.6 ps at TT on 46 clock pins) and ``electrical`` (12 slew violators at SS) are open. ``core_clk``
-misses its insertion and skew targets at SS. The release bars (``signoff run --release``) were run on the
-same build afterwards (runs/release-3.rst).
+misses its insertion and skew targets at SS. The release bars (``signoff run --release``) on the same
+build ended ``SIGNOFF FAIL`` on the same three checks, so no release has been cut (runs/release-3.rst).
 
 Every figure that depends on a run names the run that made it. The clock and Gray bus tables and the pin
 order are release-3's. The other tables still give release-1's figures (commit ``dd15571``, the run

@@ -121,5 +121,13 @@ already buffered at placement), judged at global route.
 Release bars
 ------------
 
-``make release`` (``signoff run signoff/cni_rx.toml --release``) was started on the same build once the
-record was written; see the verdict below.
+``make release`` (``signoff run signoff/cni_rx.toml -j 8 --release``) ran on the same build once the
+record was written (06:21 to 07:14, ``--out build/signoff/release``):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL cni_rx (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars take the three open checks as failures, with the same figures as the record, and the
+record's 19 figures agree. Release 1.0 is therefore not cut, and no tag is set.

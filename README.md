@@ -65,8 +65,8 @@ typical-only SRAM models and are estimates.
 
 **The design is not signed off, and release 1.0 has not been cut.** The latest whole run is release-3
 (runs/release-3.rst). Its sign-off ended `SIGNOFF OPEN` with slack, clocks and electrical open and every
-other check passing; `make targets` leaves `core_clk`'s insertion and skew at SS open. The release bars (`make release`) were started on the same build once the record was
-written; runs/release-3.rst gives their verdict.
+other check passing; `make targets` leaves `core_clk`'s insertion and skew at SS open. The release bars (`make release`) on the same build ended `SIGNOFF FAIL`: the same three
+checks failed, 26 passed, and the record's figures agreed, so no release is cut.
 
 | Open item | Best figure | Cause | Next step |
 |---|---|---|---|
