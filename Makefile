@@ -40,7 +40,8 @@ place: floorplan
 
 resize: place
 	$(STAMP) $(STAMPS)/resize $(RESULTS)/3_place.odb \
-	  $(STAMPS)/place flow/config.mk#DESIGN flow/config.mk#PLACEMENT -- \
+	  $(STAMPS)/place flow/config.mk#DESIGN flow/config.mk#PLACEMENT flow/config.mk#PLACEMENT\ REPAIR \
+	  flow/fanout_trees.tcl -- \
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 clock-tree: resize

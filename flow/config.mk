@@ -99,6 +99,26 @@ export PORT_SLOT_FLOOR_UM = 60
 export PORT_SLOT_MIN_ROW_UM = 20
 export PORT_OVER_MACRO_BUFFER = BUFx6f_ASAP7_75t_L
 
+# PLACEMENT REPAIR
+# Ahead of the electrical repair of the placed design, each data net that
+# reaches more than FANOUT_TREE_MIN_SINKS inputs through placement buffers,
+# FANOUT_TREE_MIN_DEPTH or more of them in series, gets a tree by location of FANOUT_TREE_BUFFER, groups of at most
+# FANOUT_TREE_SINKS within FANOUT_TREE_SPAN_UM (flow/fanout_trees.tcl). The
+# minimum is the fanout limit of the later repairs, so that they find no
+# such net to split level behind level (nine buffers in series to the
+# tracker's match in run release-3). The scan enable and test mode, held
+# constant in both modes, keep the repair after the tree. Inputs with less
+# than FANOUT_TREE_CRITICAL_PS of setup slack on placement parasitics get
+# groups driven from the net's driver, one level deep.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/fanout_trees.tcl
+export FANOUT_TREE_MIN_SINKS = 32
+export FANOUT_TREE_SINKS = 24
+export FANOUT_TREE_SPAN_UM = 40
+export FANOUT_TREE_BUFFER = BUFx6f_ASAP7_75t_L
+export FANOUT_TREE_SKIP = scan_en scan_mode
+export FANOUT_TREE_CRITICAL_PS = 100
+export FANOUT_TREE_MIN_DEPTH = 3
+
 # CLOCK TREE
 # Our hooks build the tree with LVT buffers, hang the SRAMs on the register
 # tree, read the constraints again with the tree built and repair timing at
@@ -131,8 +151,12 @@ export CLOCK_LEAF_GATE = ICGx5_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_LEAF_GATES = ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 export CLOCK_LEAF_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The slew bound holds on placement parasitics. In run release-3 the leaves
+# sized under 75 ps there read up to 92.9 ps at SS on the global routes and
+# 85.6 ps at TT routed (60 allowed, 46 pins), the worst behind a response
+# queue gate copy of five registers. The bound is 50 ps, two thirds of it.
 export CLOCK_LEAF_DELAY = 45
-export CLOCK_LEAF_SLEW = 75
+export CLOCK_LEAF_SLEW = 50
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STEP = 25
 export CLOCK_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
