@@ -84,6 +84,16 @@ timed "hold repair" repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) \
   -max_passes $::env(GRT_HOLD_PASSES) -verbose
 timed "setup repair after hold" repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) \
   -max_passes $::env(GRT_SETUP_PASSES) -skip_buffer_removal -verbose
+
+# SLEW AND CAPACITANCE AGAIN
+# The timing repairs resize and add loads after the electrical repair. In
+# run release-3 five slew misses were left on the global routes, two of
+# them at 345 ps (320 allowed) on a BUFx2 placement buffer's net of ten
+# pins in the response queue, which read 403 ps once routed: the worst
+# electrical miss at sign-off. A second pass with the same margins
+# repairs what the timing repairs left.
+timed "repair_design after timing" repair_design -slew_margin $::env(GRT_SLEW_MARGIN) \
+  -cap_margin $::env(GRT_CAP_MARGIN) -verbose
 read_sdc $::env(FLOW_SDC_FILE)
 
 global_route -start_incremental
