@@ -61,7 +61,7 @@ tree-repair: clock-tree
 global-route: tree-repair
 	$(STAMP) $(STAMPS)/global_route $(RESULTS)/5_1_grt.odb \
 	  $(STAMPS)/tree_repair flow/config.mk#DESIGN flow/config.mk#ROUTING flow/global_route.tcl flow/grt_repair.tcl \
-	  flow/grt_shift_hold.tcl constraints/func.sdc constraints/shift.sdc -- \
+	  flow/leaf_resize.tcl flow/grt_shift_hold.tcl constraints/func.sdc constraints/shift.sdc -- \
 	  sh -c 'rm -f $(RESULTS)/5_1_grt.odb && $(ORFS) do-5_1_grt && \
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/grt_shift_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_shift_hold'
 

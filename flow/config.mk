@@ -195,6 +195,10 @@ export GRT_CAP_MARGIN = 20
 export GRT_SETUP_MARGIN = 5
 export GRT_SETUP_PASSES = 50
 export GRT_HOLD_MARGIN = 10
+# Clock leaves are sized up on the global routes until their registers see
+# at most GRT_CLOCK_SLEW ps at SS (flow/leaf_resize.tcl). Release-3's worst
+# leaf read 92.9 ps there and 85.6 ps at TT routed, against 60 at TT.
+export GRT_CLOCK_SLEW = 70
 export GRT_HOLD_BUFFER_PERCENT = 1
 export GRT_HOLD_PASSES = 50
 # Legalizing after the repair may move a cell this far (sites, rows), so

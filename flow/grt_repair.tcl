@@ -94,6 +94,7 @@ timed "setup repair after hold" repair_timing -setup -setup_margin $::env(GRT_SE
 # repairs what the timing repairs left.
 timed "repair_design after timing" repair_design -slew_margin $::env(GRT_SLEW_MARGIN) \
   -cap_margin $::env(GRT_CAP_MARGIN) -verbose
+source $::env(FLOW_DIR)/leaf_resize.tcl
 read_sdc $::env(FLOW_SDC_FILE)
 
 global_route -start_incremental
