@@ -167,6 +167,18 @@ handoff: final
 	scripts/expect_failures.sh "$(ORFS_RUN) NUM_CORES=$(HANDOFF_THREADS)" $(HANDOFF) || status=1; \
 	exit $$status
 
+# PORT TIMING
+# The worst setup and hold path of each port group on the final database and
+# its extraction, one session and one report a corner.
+PORT_TIMING_CORNERS = slow fast
+PORT_TIMING_THREADS ?= 4
+.PHONY: port-timing
+port-timing: final
+	for corner in $(PORT_TIMING_CORNERS); do \
+	  $(ORFS_RUN) NUM_CORES=$(PORT_TIMING_THREADS) run RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
+	    RUN_LOG_NAME_STEM=port_timing_$$corner PORT_TIMING_CORNER=$$corner || exit 1; \
+	done
+
 # SIGN-OFF
 # The flow to GDS, signoff in both modes at both corners, our own checks
 # of the targets that signoff does not measure, and the hand-off views.

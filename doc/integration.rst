@@ -18,12 +18,12 @@ checks pass, and ``slack`` (setup -37.1 ps at SS on 2 of 38,005 endpoints), ``cl
 misses its insertion and skew targets at SS. The release bars (``signoff run --release``) on the same
 build ended ``SIGNOFF FAIL`` on the same three checks, so no release has been cut (runs/release-3.rst).
 
-Every figure that depends on a run names the run that made it. The clock and Gray bus tables and the pin
-order are release-3's. The other tables still give release-1's figures (commit ``dd15571``, the run
-before the clock tree change and the fanout limit); release-3's hand-off views are built from its own
-final database, and those tables are to be renewed from it. The last section says where in the build
-folder each figure was read. Figures of paths through an SRAM rest on the typical-only SRAM models and
-are estimates.
+Every figure that depends on a run names the run that made it. The pin order, the M7 use and the tables
+of port timing, scan chains, clocks, hand-off models, Gray buses and power and drop are release-3's. The
+supply strap and M7 stripe positions are set by the flow scripts from the outline. They were read from
+the final database of release-1 (commit ``dd15571``), and the M9 straps and the stripe edges equal those
+of release-3's LEF abstract. The last section says where in the build folder each figure was read.
+Figures of paths through an SRAM rest on the typical-only SRAM models and are estimates.
 
 Outline
 -------
@@ -101,11 +101,11 @@ north edge, ``mrsp_`` (responses and data) the east half, and ``core_clk`` and `
 them. Both ports are valid/ready on ``core_clk`` with 320 data bits.
 
 Every mesh input and output has a budget of 470 ps outside the block, and the transmit block port
-(west) one of 425 ps. The budgets count from the mean ``core_clk`` arrival at the block's port registers
-(``at_mean_arrival`` in the constraints), not from the clock pin, so the block's clock insertion does
-not come out of them. The block keeps 941 - 470 - 28 = 443 ps for its own side of each mesh path and
-941 - 425 - 28 = 488 ps for each transmit port output, and its port registers must lie within the port
-skew limit of that mean. The minimum delays are 0 ps in both directions.
+(west) one of 425 ps. The budgets count from the mean ``core_clk`` arrival at the block's ``core_clk``
+registers (``at_mean_arrival`` in the constraints), not from the clock pin, so the block's clock
+insertion does not come out of them. The block keeps 941 - 470 - 28 = 443 ps for its own side of each
+mesh path and 941 - 425 - 28 = 488 ps for each transmit port output, and its port registers must lie
+within the port skew limit of that mean. The minimum delays are 0 ps in both directions.
 
 For the top this means:
 
@@ -133,54 +133,63 @@ Slack in the table is setup at SS and hold at FF, in functional mode.
      - Run
    * - Mesh outputs against 470 ps
      - slack >= 0
-     - +76.0 ps
-     - +34.4 ps
-     - Worst at ``mreq_valid`` (SS) and ``mrsp_data[99]`` (FF)
-     - release-1
+     - +121.2 ps
+     - +36.9 ps
+     - Worst at ``mreq_data[314]`` (SS) and ``mrsp_data[47]`` (FF). 419 of the 642 outputs are timed,
+       the other 223 are tied to a constant
+     - release-3
    * - ``mreq_ready`` into the block
      - slack >= 0
-     - +52.0 ps
-     - +17.4 ps
-     -
-     - release-1
+     - +1.8 ps
+     - +25.9 ps
+     - To ``u_request_port/port_data[8]`` (SS) and ``u_request_port/data_valid`` (FF)
+     - release-3
    * - ``mrsp_ready`` into the block
      - slack >= 0
-     - -0.5 ps
-     - +24.0 ps
-     - Fails at SS at the response port payload register ``data_payload[85]``
-     - release-1
+     - +2.6 ps
+     - +23.4 ps
+     - To ``u_response_port/data_payload[218]`` (SS) and ``u_response_port/phase[1]`` (FF)
+     - release-3
    * - Transmit port outputs against 425 ps
      - slack >= 0
-     - +136.0 ps
-     - +61.4 ps
-     -
-     - release-1
+     - +86.7 ps
+     - +56.3 ps
+     - Worst at ``tx_ack_sequence[5]`` (SS) and ``tx_credit_return[4]`` (FF)
+     - release-3
    * - Lane inputs against 400 ps and 40 ps
      - slack >= 0
-     - +389.6 ps
-     - +10.9 ps
-     - Worst of the four lanes, ``lane2_valid`` (SS) and ``lane0_data[52]`` (FF)
-     - release-1
-   * - Port register skew about the mean
+     - +360.0 ps
+     - +10.1 ps
+     - Worst of the four lanes, ``lane1_valid`` (SS) and ``lane0_data[52]`` (FF)
+     - release-3
+   * - ``core_clk`` port register skew about the mean
      - 47.05 ps
-     - 52.0 ps (fail)
-     - 45.5 ps
-     - ``u_port_reset/u_second``
-     - release-1
-   * - Mean ``core_clk`` arrival at the port registers
+     - 32.7 ps
+     - 24.7 ps
+     - ``u_response_port/data_payload[253]`` (SS) and ``data_payload[42]`` (FF), of 505 port registers
+     - release-3
+   * - Mean ``core_clk`` arrival at its registers
      -
-     - 298.6 ps
-     - 192.1 ps
+     - 307.6 ps
+     - 199.5 ps
      -
-     - release-1
+     - release-3
 
-Sign-off reports the worst path of each mode and corner only. The slack of each port group was
-therefore measured in an OpenSTA session of its own on release-1's final database and extraction,
-reading ``constraints/func.sdc`` after the parasitics so that the port budgets take their reference pin
-from the extracted clock tree. Where sign-off reports the same path (``mrsp_ready`` at -0.5 ps, where 2
-of 37,226 endpoints miss, ``mreq_valid`` at +76.0 ps, ``mrsp_data[99]`` at +34.4 ps) the figures agree.
-The port register skew misses at SS (and at TT, 48.3 ps) only at ``u_port_reset/u_second``, the port
-reset synchronizer, 1 of 504 port registers.
+Sign-off reports only the worst paths of each mode and corner, so the slack of each port group is
+measured by ``scripts/port_timing.tcl`` (``make port-timing``). It runs one OpenROAD session for each
+corner with that corner's libraries, reads the final database and the flow's extraction
+(``6_final.spef``) and then ``constraints/func.sdc``, so that the port budgets take their reference pin
+from the extracted clock tree. For each group it prints the worst setup and hold slack with the port and
+the register at the other end. It fails if a group matches no port or has no path, or if an input file
+is missing. The slack rows above come from this script on release-3's final database, and the mean
+arrival that it prints equals sign-off's. The skew row is sign-off's own figure.
+
+Sign-off's worst paths and its slack of each endpoint agree with every slack row to 0.01 ps. Its worst
+output setup at SS is ``tx_ack_sequence[5]`` at +86.7 ps, its worst output hold at FF is
+``mrsp_data[47]`` at +36.9 ps, and its SS setup report lists ``mreq_ready`` to ``port_data[8]`` at
++1.8 ps and ``lane1_valid`` at +360.0 ps. Both ready inputs now pass at SS, where release-1 missed by
+0.5 ps on ``mrsp_ready``, but with less than 3 ps of margin. Port register skew passes at every corner
+(27.5 ps at TT), and the lane clocks' port registers lie within 17.0 ps of their means.
 
 Transmit block port (west)
 --------------------------
@@ -243,18 +252,18 @@ Eight chains, each in one clock domain, so no chain needs a lockup latch:
      - ``rx_clk0`` to ``rx_clk3``
      - One lane's rx flops, in the lane's region
      - 739 each
-     - release-1
+     - release-3
    * - 4 to 7
      - ``core_clk``
      - Core flops in four balanced chains
      - 3,661 in chains 4 to 6, 3,660 in chain 7
-     - release-1
+     - release-3
 
 Every flop is a scan flop except the twelve reset synchronizer cells, which stay out of the chains.
 ASAP7's scan flop has only an inverted output, so a chain inverts once for each flop. Chains 0 to 6 are
 of odd length and invert, and chain 7 does not. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it.
-The lengths were traced on the final netlist of release-1 (17,599 scan flops, all on a chain) by ``make
-scan-shift``, which then shifted 253 bits through every chain at 250 MHz.
+The lengths were traced on the final netlist of release-3 (17,599 scan flops, all on a chain) by ``make
+scan-shift``, which then shifted 253 bits through every chain at 250 MHz. They equal release-1's.
 
 During shift the tester (or the top's test controller) must:
 
@@ -359,7 +368,7 @@ targets are 350 ps of insertion and 80 ps of skew in every domain.
 at FF. Every lane clock meets both targets at both corners.
 
 For the mesh stop and the transmit block, the figure to balance against is the mean ``core_clk`` arrival
-at the port registers (298.6 ps at SS and 192.1 ps at FF in release-1, in the port timing table), not the
+at its registers (307.6 ps at SS and 199.5 ps at FF in release-3, in the port timing table), not the
 insertion. The hand-off Liberty models carry the earliest and latest insertion of each clock pin for the
 top's timing, and the clock-to-output of each output at the constraints' 10 fF load:
 
@@ -371,25 +380,28 @@ top's timing, and the clock-to-output of each output at the constraints' 10 fF l
      - SS (``cni_rx_slow.lib``)
      - FF (``cni_rx_fast.lib``)
      - Run
-   * - ``core_clk`` insertion, earliest to latest
-     - 240.1 to 346.2 ps
-     - 158.7 to 243.8 ps
-     - release-1
-   * - ``rx_clk0`` to ``rx_clk3`` insertion, earliest to latest
-     - 97.2 to 146.1 ps
-     - 63.4 to 97.6 ps
-     - release-1
+   * - ``core_clk`` insertion of the rising edge, earliest to latest
+     - 242.0 to 341.2 ps
+     - 162.4 to 240.7 ps
+     - release-3
+   * - ``rx_clk0`` to ``rx_clk3`` insertion of the rising edge, earliest to latest
+     - 98.6 to 146.0 ps
+     - 64.4 to 98.5 ps
+     - release-3
    * - Mesh outputs, clock-to-output
-     - 389.1 to 633.4 ps
-     - 239.2 to 407.0 ps
-     - release-1
+     - 399.3 to 607.1 ps
+     - 247.4 to 383.2 ps
+     - release-3
    * - Transmit port outputs, clock-to-output
-     - 427.5 to 593.5 ps
-     - 264.7 to 388.5 ps
-     - release-1
+     - 428.7 to 648.6 ps
+     - 265.8 to 438.0 ps
+     - release-3
 
 The 223 mesh outputs that are tied to a constant have no arc. The models' insertion is written without
-the OCV derates, so it reads below the insertion in the table above, which carries them.
+the OCV derates, so it reads below the insertion in the table above, which carries them. In release-3's
+``make handoff`` every model stayed within its limits of flat timing at SS, TT and FF, and the plain
+constraints of both modes matched ``constraints/func.sdc`` and ``constraints/shift.sdc`` at every port,
+with a largest difference of 0.0005 ps.
 
 Gray buses
 ----------
@@ -519,16 +531,17 @@ horizontally, and M6 and M8 are joined through M7 straps in the block's own two 
        They join M6 to M8 and are not for the top
 
 These straps are drawn by ``flow/pdn.tcl`` from the outline and do not change with a run. The
-positions above are read from the final database of release-1.
+positions above are read from the final database of release-1. The M9 supply pins of release-3's LEF
+abstract are the same 46 straps of each rail.
 
 The static drop was computed with the supply fed at fixed points on the M9 straps
 (``signoff/power_sources.toml``, written by ``scripts/bump_sources.tcl``). We assumed a flip-chip bump
 array with a bump of each rail every 50 um in x and y, the VDD and VSS arrays offset by 25 um, anchored
 at the die's lower-left corner, and a bump pad of 16 um. Each bump feeds every M9 strap of its rail under
 its pad. This gives VDD bumps at x = 25, 75, ... 275 um and y = 25, 75, 125 um (18 bumps, 45 points) and
-VSS bumps at x = 50, 100, ... 250 um and y = 50, 100 um (10 bumps, 28 points). The requirements give no
-bump map, so the top must either feed the block at these points or have the drop computed again from its
-own.
+VSS bumps at x = 50, 100, ... 250 um and y = 50, 100 um (10 bumps, 28 points). Release-3's drop was
+computed from these 45 and 28 points. The requirements give no bump map, so the top must either feed the
+block at these points or have the drop computed again from its own.
 
 .. list-table:: Power and drop
    :header-rows: 1
@@ -540,34 +553,34 @@ own.
      - Run
    * - Static drop, VDD
      - 3% of 0.7 V
-     - 2.00%
-     - release-1
+     - 2.00%, at the request queue's register file
+     - release-3
    * - Static drop, VSS
      - 3% of 0.7 V
-     - 2.85%, at the request queue's register file
-     - release-1
+     - 2.86%, at the request queue's register file
+     - release-3
    * - Power on the sustained workload at TT
      -
-     - 117.1 mW
-     - release-1
+     - 120.6 mW
+     - release-3
    * - Of it in the ten SRAMs
      -
      - 85.3 mW
-     - release-1
+     - release-3
    * - SRAM power assumed by the requirements
      -
      - 5 mW per ``fakeram_256x128`` and 3 mW per ``fakeregfile_128x64``, 38 mW for the ten
      - requirements
    * - SRAM power counted by sign-off (Liberty power plus the assumption)
      -
-     - 8.86 mW per register file, 8.04 mW per bank
-     - signoff-2
+     - 8.85 to 8.87 mW per register file, 8.02 to 8.06 mW per bank
+     - release-3
 
-The block's drop is measured from ideal sources at those points, so the drop of the top's grid and bumps
-adds to it. The 3% limit must be shared between the block and the top. With 2.85% on VSS the block leaves
-the top almost nothing of it. The share has not been set. The SRAM figures are the
-requirements' assumption, not models of the macros, so the macro share of the power and the drop near the
-north row are estimates.
+Both drops peak at ``u_request_queue/u_high`` (14 mV on VDD, 20 mV on VSS). The block's drop is measured
+from ideal sources at those points, so the drop of the top's grid and bumps adds to it. The 3% limit
+must be shared between the block and the top. With 2.86% on VSS the block leaves the top almost nothing
+of it. The share has not been set. The SRAM figures are the requirements' assumption, not models of the
+macros, so the macro share of the power and the drop near the north row are estimates.
 
 Routing over the block
 ----------------------
@@ -593,11 +606,12 @@ above M6, because M8 and M9 carry the supply.
      - 97 M7 tracks in each stripe (pitch 64 nm), 1,455 of the 4,354 tracks (33.4%)
      - ``flow/floorplan.tcl``
    * - Block's M7 use of its own two thirds
-     - 39.92% of the tracks, none in the reserved third
-     - release-1
+     - 41.02% of the tracks, none in the reserved third
+     - release-3
 
 The stripes lie at the same x positions in every copy placed in R0. They are read from the final database
-of release-1 and follow from the outline alone.
+of release-1 and follow from the outline alone. The open M7 gaps of release-3's LEF abstract have the
+same edges.
 
 .. list-table:: Stripe positions (um from the die's west edge)
    :header-rows: 1
@@ -697,12 +711,13 @@ Estimates:
 
 Open:
 
-- The block is not signed off. release-1's sign-off ended ``SIGNOFF FAIL`` and was not run with the
-  release bars. ``signoff/pending`` still holds the rows of signoff-4, and its ``rtl`` row must go.
-- ``mrsp_ready`` misses setup at SS by 0.5 ps (2 endpoints of the response port payload).
-- Port register skew at SS and TT (``u_port_reset/u_second``), clock slew at TT (145.6 ps against
-  60 ps on 413 of 17,611 clock pins) and data slew (84 pins over 0.32 ns at SS) are open.
-- ``core_clk`` misses its insertion target at SS and its skew target at both corners.
+- The block is not signed off. release-3's sign-off ended ``SIGNOFF OPEN`` and its release bars
+  ``SIGNOFF FAIL``, and ``signoff/pending`` holds release-3's rows.
+- Setup misses at SS by 37.1 ps on 2 endpoints (``u_data_buffer/g_pair[1].word_high_q[103]`` and
+  ``[102]``), on the path from ``u_link_control/flit_kind[0]`` to the tracker's match.
+- Clock slew at TT (85.6 ps against 60 ps on 46 of 17,611 clock pins) and data slew (12 pins over
+  0.32 ns at SS, 2 at TT) are open.
+- ``core_clk`` misses its insertion and skew targets at SS and meets both at FF.
 - The share of the 3% drop limit between the block and the top is not set, and no bump map of the SoC
   has been given.
 - The hand-off models cover the functional mode only. There is no model of the shift mode, no capture
@@ -714,8 +729,9 @@ Open:
 Sources of the figures
 ----------------------
 
-release-1 ran from a clean checkout in a build folder of its own (``build/`` below). The figures marked
-release-1 were read as follows, the others from the records of their runs.
+release-3 ran from a clean checkout in a build folder of its own (``build/`` below). The figures marked
+release-3 were read from it as follows, and the strap and stripe positions from release-1's build folder
+in the same places. The others come from the records of their runs.
 
 .. list-table::
    :header-rows: 1
@@ -730,16 +746,19 @@ release-1 were read as follows, the others from the records of their runs.
        in ``make handoff``
    * - Port slack of each port group
      - Port timing
-     - An OpenSTA session on a copy of ``build/flow/results/asap7/cni_rx/base/6_final.odb`` with its
-       extraction at both corners, reading ``constraints/func.sdc`` after the parasitics: the worst
-       setup path at SS and hold path at FF to or from each port group. Worst paths of each mode and
-       corner in ``build/signoff/cni_rx/report.json``, check ``slack``
+     - ``make port-timing`` (``scripts/port_timing.tcl``), run after the release in a build folder of
+       its own on ``build/flow/results/asap7/cni_rx/base/6_final.odb`` and ``6_final.spef``. It writes
+       one line for each group, corner and check to ``port_timing_slow.txt`` and
+       ``port_timing_fast.txt`` among that folder's reports. Sign-off's worst paths are in
+       ``build/signoff/cni_rx/timing/func/SS/setup.rpt`` and ``FF/hold.rpt``, and the slack of each
+       endpoint in ``sta.tsv`` beside them
    * - Port register skew and the mean ``core_clk`` arrival
      - Port timing
      - ``report.json``, check ``clocks``, items ``port_skew`` by mode, corner and clock
    * - Static drop and power
      - Power and drop
-     - ``report.json``, checks ``ir`` and ``power``
+     - ``report.json``, checks ``ir`` and ``power``, and the Liberty power of each SRAM in
+       ``build/signoff/cni_rx/power/instances.tsv``
    * - Clock insertion and skew of each clock
      - Clock insertion and skew
      - ``build/targets/targets.txt`` (``clock_insertion_ps`` and ``clock_skew_ps`` by clock and corner),
@@ -748,7 +767,8 @@ release-1 were read as follows, the others from the records of their runs.
    * - Insertion and clock-to-output carried by the timing models
      - Insertion delay
      - ``build/handoff/cni_rx_slow.lib`` and ``cni_rx_fast.lib`` (``min_clock_tree_path`` and
-       ``max_clock_tree_path`` of each clock pin, ``rising_edge`` tables read at 10 fF)
+       ``max_clock_tree_path`` of each clock pin, ``rising_edge`` tables read at 10 fF), and the checks
+       of ``make handoff`` in ``build/own_checks.log``
    * - Gray bus skew and delay
      - Gray buses
      - ``build/targets/targets.txt`` (``gray_skew_ps`` and ``gray_delay_ps`` by bus and corner), each
@@ -758,8 +778,9 @@ release-1 were read as follows, the others from the records of their runs.
      - ``build/sim/scan_shift/run/trace.log`` (one ``chain`` line each), also in ``build/own_checks.log``
    * - Supply straps and M7 stripes
      - Power, Reserved M7 stripes
-     - The special wires of ``VDD`` and ``VSS`` and the M7 obstructions of
-       ``build/flow/results/asap7/cni_rx/base/6_final.odb``
+     - The special wires of ``VDD`` and ``VSS`` and the M7 obstructions of release-1's
+       ``build/flow/results/asap7/cni_rx/base/6_final.odb``, compared with the M9 supply pins and the
+       M7 obstructions of release-3's ``build/handoff/cni_rx.lef``
    * - M7 use of the block
      - Reserved M7 stripes
      - ``build/targets/targets.txt`` (``m7_block_track_pct``, ``m7_reserved_tracks_with_signal``)
