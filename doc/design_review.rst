@@ -367,8 +367,11 @@ status gives the run that shows the fix, or what is still open.
        registers (commit ``bea9e50``). The routed repair resizes or splits any leaf still over 75 ps at
        SS on the extracted routes.
      - cts-7 (498 to 232 clock pins over 75 ps at SS on the global routes), release-3 (46 clock pins
-       over 60 ps at TT, worst 85.6 ps, against 413 and 145.6 ps)
-     - open, better
+       over 60 ps at TT, worst 85.6 ps, against 413 and 145.6 ps), release-4 (leaf slew bound 50 ps on
+       placement parasitics and leaves sized up on the global routes past 70 ps at SS, commits
+       ``badd724`` and ``382221e``: worst 69.5 ps at SS on the global routes, 58.5 ps at TT at
+       sign-off, clocks passing)
+     - fixed
    * - 14
      - The port reset synchronizer's second flop, a port register through the mesh valid masks, arrived
        52.0 ps after the port registers' mean at SS (release-1, limit 47.05). A delay buffer ahead of its
@@ -389,15 +392,31 @@ status gives the run that shows the fix, or what is still open.
      - A fanout limit of 32 on the electrical repairs after the tree and on the global routes, which
        splits such nets while cells can still move, and a global-route slew margin of 30% in place of
        20% (commit ``e1d7299``). The routed repair runs slew and setup repair on the extracted routes.
-     - eco-5, release-3 (12 slew violators at SS, 2 at TT, none at FF, against 84, 81 and 89)
-     - open, better; see row 16
+     - eco-5, release-3 (12 slew violators at SS, 2 at TT, none at FF, against 84, 81 and 89),
+       release-4 (12 at SS, 8 at TT, 6 at FF, all on two nets, see row 17)
+     - open, better; see rows 16 and 17
    * - 16
      - The fanout limit of row 15 strung its buffers in series behind the placement buffers on the flit
        kind and flit body nets from ``u_link_control`` to the tracker's match: nine buffers from 0.42 to
        0.94 ns in sign-off's worst path. Setup at SS went from -0.5 ps (release-1) to -37.1 ps on 2
        endpoints (release-3), -26.6 ps already on the global routes.
      - Serious
-     - None run yet. A shallow buffer tree on those nets in place of the chain, or the limit kept off nets
-       that placement has already buffered, judged at global route; the routed repair for what remains.
-     - release-3 (sign-off's setup path in func at SS)
+     - Before the placed design's repair, each data net that reaches more than 32 inputs through three or
+       more placement buffers in series is rebuilt as a tree by location, groups of at most 24 within
+       40 um, with inputs under 100 ps of setup slack one level deep (``flow/fanout_trees.tcl``, commit
+       ``badd724``). 20 nets were rebuilt in release-4, the flit kind's 909 inputs in two levels.
+     - release-3 (sign-off's setup path in func at SS), release-4 (-8.4 ps on 1 endpoint after the
+       global-route repair against -26.6 ps on 3; at sign-off setup +0.1 ps and hold +3.2 ps, every
+       timing item passing in both modes)
+     - fixed
+   * - 17
+     - Release-4's 12 slew violators at SS (worst 0.406 ns, 0.32 allowed) lie on two BUFx3 placement
+       buffer nets of the response queue's head select, ten pins each over about 32 by 20 um. On the
+       global routes one buffer's output read 191 ps and the far pins 321 to 372 ps at SS, after the
+       first electrical repair and a second one after the timing repairs (commit ``87b1369``).
+     - Minor
+     - None run yet. Upsize the driver or split off the far pins where a load pin, not the driver,
+       breaks the limit on the global routes, before detailed routing; the routed repair
+       (``make eco``, outside the chain) splits far sinks on the extracted routes.
+     - release-4 (sign-off's electrical check, own reading of the global routes)
      - open

@@ -11,14 +11,16 @@ Port behaviour is specified in the cni_rx interface, and the sizes and budgets a
 plan. The views themselves are described in cni_rx hand-off views. Corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The block is not signed off. The latest whole run, release-3 (``make signoff SIGNOFF_ARGS=--record``
-from a clean checkout of commit ``e1d7299`` with an empty build folder), ended ``SIGNOFF OPEN``: 25
-checks pass, and ``slack`` (setup -37.1 ps at SS on 2 of 38,005 endpoints), ``clocks`` (clock slew
-85.6 ps at TT on 46 clock pins) and ``electrical`` (12 slew violators at SS) are open. ``core_clk``
-misses its insertion and skew targets at SS. The release bars (``signoff run --release``) on the same
-build ended ``SIGNOFF FAIL`` on the same three checks, so no release has been cut (runs/release-3.rst).
+The block is not signed off. The latest whole run, release-4 (commit ``382221e``, from the placed
+design on release-3's build folder), passes every timing item of sign-off in both modes at SS, TT and
+FF, and the clock slew and port skew checks. Its electrical check stays open on 12 slew violators at
+SS on two response queue nets, and ``core_clk`` misses its insertion and skew targets at SS (363.6 and
+82.0 ps against 350 and 80). No release has been cut (runs/release-4.rst). The tables below were
+renewed from release-3 (commit ``e1d7299``, from an empty build folder), whose final database was
+routed before the fanout trees and the leaf sizing of release-4, so its timing rows are a run older.
 
-Every figure that depends on a run names the run that made it. The pin order, the M7 use and the tables
+Every figure that depends on a run names the run that made it. The pin order is release-4's, with
+the same rows as release-3's. The M7 use and the tables
 of port timing, scan chains, clocks, hand-off models, Gray buses and power and drop are release-3's. The
 supply strap and M7 stripe positions are set by the flow scripts from the outline. They were read from
 the final database of release-1 (commit ``dd15571``), and the M9 straps and the stripe edges equal those
@@ -71,8 +73,8 @@ overview only. Pins are ordered by edge (south, north, west, east) and then from
 south edges) or the south end (west and east edges). The script fails, and writes nothing, if a pin has
 no placement, lies off the outline, or sits on a layer outside M2 to M7.
 
-The database is the final one of release-3, and the first line below gives its MD5. Every pin row equals
-that of release-1's final database, from which the previous table was made.
+The database is the final one of release-4, and the first line below gives its MD5. Every pin row equals
+that of release-3's and release-1's final databases.
 
 .. include:: pin_order.rst
 

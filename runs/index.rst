@@ -355,6 +355,18 @@ count unless the row says sign-off.
      - 12 slew violators at SS, clock slew 85.6 ps at TT on 46 pins, port skew passes; ``core_clk``
        382.9 ps insertion and 90.8 ps skew at SS; 811,717 um of wire
      - :doc:`release-3`
+   * - release-4
+     - release-3's flow with fanout trees by location, clock leaves sized at 50 ps and again on the
+       global routes, and a second electrical repair there (commit ``382221e``), from the placed design
+       on release-3's build folder to sign-off, with ``--record``
+     - +0.1 at sign-off; -8.4 after the global-route repair
+     - 0.0 at sign-off; -8.4 after the global-route repair
+     - +3.2 at sign-off
+     - none
+     - 0 (router); sign-off drc passes
+     - 12 slew violators at SS on two response queue nets; clock slew 58.5 ps at TT and port skew pass;
+       ``core_clk`` 363.6 ps insertion and 82.0 ps skew at SS; 819,905 um of wire
+     - :doc:`release-4`
 
 Build and CI times
 ------------------
@@ -366,6 +378,11 @@ its repair 13, global routing with its repair 43, detailed routing about 95 (14 
 flavour swaps and fill cells 14. Release-2's detailed routing took 25 minutes for its first pass
 alone. Sign-off took 22 minutes in release-1. ``make eco`` took 3 h 31 min in eco-4, outside the
 chain.
+
+Release-4 (commit ``382221e``) ran from 08:09 to about 12:50 on this machine, starting at the placed
+design's repair: the global-route stage ended at about 10:22, detailed routing took 1 h 21.5 min on
+14 threads, and sign-off with the own checks and targets ran from about 11:57. A tree-step trial and
+short single-thread readings of the global routes ran beside it.
 
 Release-3 (commit ``e1d7299``) ran from 01:28 to 06:28, with three short single-thread readings of its global routes beside its
 detailed route: synthesis to detailed

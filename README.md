@@ -8,9 +8,9 @@ are aligned, descrambled and CRC-checked into 256-bit flits at one flit per `cor
 mesh stop. Credits, retry requests and the acknowledgement go back to the link transmit block.
 The block is not signed off (see Status).
 
-<img src="runs/cni_rx_release.png" width="480" alt="Routed layout of cni_rx, final database of release-3">
+<img src="runs/cni_rx_release.png" width="480" alt="Routed layout of cni_rx, final database of release-4">
 
-Routed layout, final database of release-3. Lanes enter on the south edge and the mesh ports leave on
+Routed layout, final database of release-4. Lanes enter on the south edge and the mesh ports leave on
 the north edge.
 
 The specification is the [cni_rx interface](doc/interface.rst) with the [cni_rx plan](doc/plan.rst).
@@ -20,66 +20,70 @@ every run that decided something.
 
 ## Targets and results
 
-The layout rows come from release-3, the latest whole run (`make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit `e1d7299` with an empty build folder), and its `make targets`. The function
+The layout rows come from release-4, the latest whole run (`make global-route` and `make signoff
+SIGNOFF_ARGS=--record` at commit `382221e`, on release-4's build folder with synthesis to global
+placement up to date by their stamps), and its `make targets`. The function
 rows come from the same run's sign-off unless another run is named. Timing figures rest on the
 typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | release-3 | `e1d7299` |
-| Testbench runs | all pass | 17 of 17 | release-3 | `e1d7299` |
-| Line and branch coverage | 90% | 100% (657 of 657, 300 of 300) | release-3 | `e1d7299` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release-3 | `e1d7299` |
-| Lane-to-lane skew at +/-300 ppm | 4 lane cycles | passes at 4 (bench `+test=skew`, see Demonstrations) | release-3 | `e1d7299` |
-| Lane pin to header queue write | at most 15 core cycles | passes (`LATENCY PASS limit 15`); 9 to 10 cycles, 10.08 with the pin phase in the run alone | release-3, `make latency` alone | `e1d7299`, `8aadd75` |
-| Control outputs after reset, four-state | none unknown | pass, 28 control outputs | release-3 (`make x-sim`) | `e1d7299` |
+| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | release-4 | `382221e` |
+| Testbench runs | all pass | 17 of 17 | release-4 | `382221e` |
+| Line and branch coverage | 90% | 100% (657 of 657, 300 of 300) | release-4 | `382221e` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release-4 | `382221e` |
+| Lane-to-lane skew at +/-300 ppm | 4 lane cycles | passes at 4 (bench `+test=skew`, see Demonstrations) | release-4 | `382221e` |
+| Lane pin to header queue write | at most 15 core cycles | passes (`LATENCY PASS limit 15`); 9 to 10 cycles, 10.08 with the pin phase in the run alone | release-4, `make latency` alone | `382221e`, `8aadd75` |
+| Control outputs after reset, four-state | none unknown | pass, 28 control outputs | release-4 (`make x-sim`) | `382221e` |
 | Murphi models | no error, under 5 min each | pass, 4,200,160 and 10,176,724 states | `make model` | `a0622c3` |
-| Synthesized size | 42,000 cells planned (estimate) | 57,732 cells, `ELASTIC_DEPTH` = 10 | release-3 | `e1d7299` |
+| Synthesized size | 42,000 cells planned (estimate) | 57,732 cells, `ELASTIC_DEPTH` = 10 | release-4 | `382221e` |
 | Starting utilization | 52% | 52.59% of the 274.32 x 123.12 um core | function-5 (floorplan check) | `bccde27` |
-| Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die), 35,509.9 um2 of die | release-3 | `e1d7299` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks and electrical open | release-3 | `e1d7299` |
-| Setup, sign-off timing | no negative slack | func -37.1 ps at SS on 2 of 38,005 endpoints; shift passes | release-3 | `e1d7299` |
-| Hold, sign-off timing | no negative slack | passes in both modes at every corner, +5.6 ps | release-3 | `e1d7299` |
-| Slew and capacitance | no violator | 12 slew violators at SS (worst 0.403 ns), 2 at TT, none at FF; no capacitance violator | release-3 | `e1d7299` |
-| Port skew at the port registers | at most 47.05 ps | passes at every corner | release-3 | `e1d7299` |
-| Clock slew at TT | at most 60 ps | 85.6 ps on 46 of 17,611 clock pins (response queue) | release-3 | `e1d7299` |
-| `core_clk` skew | at most 80 ps | 90.8 ps at SS, 74.7 ps at FF | release-3 (`make targets`) | `e1d7299` |
-| `core_clk` insertion | at most 350 ps | 382.9 ps at SS, 261.9 ps at FF | release-3 (`make targets`) | `e1d7299` |
-| Lane clock skew and insertion | 80 and 350 ps | 19.2 to 34.3 ps; 145.6 to 165.0 ps at SS, 97.2 to 108.4 ps at FF | release-3 (`make targets`) | `e1d7299` |
-| Gray bus skew at the first flop | at most 120 ps | 47.1 to 72.9 ps at SS, 26.0 to 41.8 ps at FF | release-3 (`make targets`) | `e1d7299` |
-| Gray bus delay | at most 600 ps | 97.9 to 146.0 ps at SS, 49.4 to 73.8 ps at FF | release-3 (`make targets`) | `e1d7299` |
-| Global routing | no overflow | none | release-3 | `e1d7299` |
-| Routing, DRC and LVS at sign-off | no violation | pass (0 router violations) | release-3 | `e1d7299` |
-| RTL proof of the netlist | every point proved | passes; 1 of 54,974 compare points (`u_link_control.held_good`) rests on 20,000 random cycles | release-3 | `e1d7299` |
-| Gate-level simulation | every run passes | 20 of 20 | release-3 | `e1d7299` |
-| Scan shift | every chain shifts | 8 chains of 253 bits on the final netlist | release-3 (`make scan-shift`) | `e1d7299` |
-| Static IR drop | at most 3% a rail | 2.00% VDD, 2.86% VSS | release-3 | `e1d7299` |
-| SLVT share | at most 28% of cells | 1.04% | release-3 (`make targets`) | `e1d7299` |
-| M7 use by the block | two thirds of the tracks | 41.02% of the tracks, none in the reserved third | release-3 (`make targets`) | `e1d7299` |
-| Routed utilization | at most 80% (our check) | 56.70% of the core | release-3 (`make targets`) | `e1d7299` |
-| Power on the workload | none set | 120.6 mW at TT (85.3 mW of it the SRAMs) | release-3 | `e1d7299` |
-| Hand-off views and their checks | every check passes | pass at SS, TT and FF, each case fails as required | release-3 (`make handoff`) | `e1d7299` |
+| Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die), 35,509.9 um2 of die | release-4 | `382221e` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack and clocks fail only on their stale pending rows (every item passes), electrical open | release-4 | `382221e` |
+| Setup, sign-off timing | no negative slack | passes in both modes at every corner, func +0.1 ps at SS | release-4 | `382221e` |
+| Hold, sign-off timing | no negative slack | passes in both modes at every corner, +3.2 ps | release-4 | `382221e` |
+| Slew and capacitance | no violator | 12 slew violators at SS (worst 0.406 ns), 8 at TT, 6 at FF, all on two response queue nets; no capacitance violator | release-4 | `382221e` |
+| Port skew at the port registers | at most 47.05 ps | passes at every corner (35.7 ps) | release-4 | `382221e` |
+| Clock slew at TT | at most 60 ps | passes, 58.5 ps | release-4 | `382221e` |
+| `core_clk` skew | at most 80 ps | 82.0 ps at SS, 67.4 ps at FF | release-4 (`make targets`) | `382221e` |
+| `core_clk` insertion | at most 350 ps | 363.6 ps at SS, 244.7 ps at FF | release-4 (`make targets`) | `382221e` |
+| Lane clock skew and insertion | 80 and 350 ps | 20.2 to 32.9 ps; 145.8 to 159.2 ps at SS, 99.5 to 107.2 ps at FF | release-4 (`make targets`) | `382221e` |
+| Gray bus skew at the first flop | at most 120 ps | 55.3 to 79.8 ps at SS, 31.2 to 47.2 ps at FF | release-4 (`make targets`) | `382221e` |
+| Gray bus delay | at most 600 ps | 98.8 to 144.3 ps at SS, 49.8 to 75.0 ps at FF | release-4 (`make targets`) | `382221e` |
+| Global routing | no overflow | none | release-4 | `382221e` |
+| Routing, DRC and LVS at sign-off | no violation | pass (0 router violations) | release-4 | `382221e` |
+| RTL proof of the netlist | every point proved | passes; 1 of 17,617 registers' next states rests on 64 random runs of 20,000 cycles rather than a proof (in release-3 `u_link_control.held_good`) | release-4 | `382221e` |
+| Gate-level simulation | every run passes | 20 of 20 | release-4 | `382221e` |
+| Scan shift | every chain shifts | 8 chains of 253 bits on the final netlist | release-4 (`make scan-shift`) | `382221e` |
+| Static IR drop | at most 3% a rail | 2.00% VDD, 2.86% VSS | release-4 | `382221e` |
+| SLVT share | at most 28% of cells | 0.91% | release-4 (`make targets`) | `382221e` |
+| M7 use by the block | two thirds of the tracks | 41.50% of the tracks, none in the reserved third | release-4 (`make targets`) | `382221e` |
+| Routed utilization | at most 80% (our check) | 56.90% of the core | release-4 (`make targets`) | `382221e` |
+| Power on the workload | none set | 120.6 mW at TT (85.3 mW of it the SRAMs) | release-4 | `382221e` |
+| Hand-off views and their checks | every check passes | pass at SS, TT and FF, each case fails as required | release-4 (`make handoff`) | `382221e` |
 
 ## Status
 
-**The design is not signed off, and release 1.0 has not been cut.** The latest whole run is release-3
-(runs/release-3.rst). Its sign-off ended `SIGNOFF OPEN` with slack, clocks and electrical open and every
-other check passing; `make targets` leaves `core_clk`'s insertion and skew at SS open. The release bars (`make release`) on the same build ended `SIGNOFF FAIL`: the same three
-checks failed, 26 passed, and the record's figures agreed, so no release is cut.
+**The design is not signed off, and release 1.0 has not been cut.** The latest whole run is release-4
+(runs/release-4.rst, commit `382221e`). Every timing item of sign-off passes in both modes at SS, TT
+and FF (setup +0.1 ps, hold +3.2 ps), and the clock slew and port skew pass. Its verdict was `SIGNOFF
+FAIL` because the pending rows for slack and clocks, written for release-3, no longer covered a miss.
+Those rows are gone from `signoff/pending`, and sign-off's slack, clocks and electrical checks alone
+(`--only`) on the same build then gave the result quoted in the run record. The electrical check stays
+open, and `make targets` leaves `core_clk`'s insertion and skew at SS open. No release bars ran on
+release-4.
 
 | Open item | Best figure | Cause | Next step |
 |---|---|---|---|
-| Setup, func SS | -37.1 ps on 2 of 38,005 endpoints (release-3; release-1 -0.5 ps) | the fanout limit's buffers strung in series behind the placement buffers on `u_link_control/flit_kind[0]` to the tracker's match, nine buffers from 0.42 to 0.94 ns (design review, closure row 16) | a shallow buffer tree on those nets, judged at global route; routed repair for the rest |
-| Slew at SS and TT | 12 pins at SS, worst 0.403 ns (0.32 allowed), 2 at TT (release-3; release-1 84) | the two worst on a BUFx2 placement buffer net of 10 pins over 26 x 20 um in the response queue | routed repair (slew repair on the extracted routes) |
-| Clock slew at TT | 85.6 ps on 46 of 17,611 pins (60 allowed; release-1 145.6 ps on 413) | response queue entry registers on their gate copies' wires | routed repair (leaf resizing and splitting, eco-5) |
-| `core_clk` insertion and skew at SS | 382.9 and 90.8 ps (350 and 80); FF passes | X-tree stages and delay buffers ahead of early branches | listed miss after three trunk forms (cts-5, cts-6); cts-7's gate copies took skew from 100.4 ps |
+| Slew at SS, TT and FF | 12 pins at SS, worst 0.406 ns (0.32 allowed), 8 at TT, 6 at FF (release-4; release-1 84 at SS) | two BUFx3 placement buffer nets of the response queue's head select, ten pins each over about 32 x 20 um, whose far pins already broke the limit on the global routes after both electrical repairs (design review, closure row 17) | upsize the driver or split the far pins on the global routes before detailed routing |
+| `core_clk` insertion and skew at SS | 363.6 and 82.0 ps (350 and 80); FF passes | X-tree stages and delay buffers ahead of early branches | listed miss after three trunk forms (cts-5, cts-6); a two-level X-tree read 18.8 ps later at the tree step (release-4) |
 
-Closed since release-1: port skew (passes at every corner), `core_clk` skew at FF, and the setup misses
-from `mrsp_ready`. Hold, routing, DRC, LVS, IR drop, power, bench, coverage, mutants, gate simulation,
-scan shift, X simulation, latency, the hand-off views with their checks and every other target pass.
-The integration notes give release-3's clock, Gray bus and pin figures and release-1's elsewhere. CI
-(`.ci/run`) took 2,108 s on a clean clone of the last landed state.
+Closed since release-3: setup (the fanout trees of `flow/fanout_trees.tcl` replaced the nine-buffer
+chain to the tracker's match, design review closure row 16) and clock slew (larger leaves, sized again
+on the global routes, row 13). Hold, port skew, routing, DRC, LVS, IR drop, power, bench, coverage,
+mutants, gate simulation, scan shift, X simulation, latency, the hand-off views with their checks and
+every other target pass. The integration notes give release-3's figures, except the pin order, which is
+release-4's (the same rows). CI (`.ci/run`) took 1,766 s on a clean clone of the last landed state.
 
 Closed are the specification and review table, both Murphi models, the full-size RTL (frozen at
 `e1aff3b`, with the changes since each given with its reason in the plan's section RTL freeze), the
@@ -92,7 +96,7 @@ Also open:
 - **Routed repair.** `make eco` stays outside the sign-off chain, since its detailed route passes over
   the whole die (2 h in eco-4). eco-5 ran its new steps (leaf resizing and splitting at the same depth,
   port register leaf trim and move) to legalization on release-1's database; no route or sign-off ran
-  on it, nor has it run on release-3's. The nets its own edits change keep stale parasitics during its
+  on it, nor has it run on release-3's or release-4's. The nets its own edits change keep stale parasitics during its
   repair.
 - **Mutant survivors.** Mutants 0, 19, 90, 101 and 104 survive because no test at the ports can tell
   them from the design (function-2).
