@@ -199,6 +199,12 @@ export GRT_HOLD_MARGIN = 10
 # at most GRT_CLOCK_SLEW ps at SS (flow/leaf_resize.tcl). Release-3's worst
 # leaf read 92.9 ps there and 85.6 ps at TT routed, against 60 at TT.
 export GRT_CLOCK_SLEW = 70
+# A signal net with a load over GRT_SPLIT_SLEW ps at SS on the global routes
+# after repair_design is split in two (flow/grt_repair.tcl). 260 ps leaves
+# the 34 ps that release-4's worst such pin gained from the global routes
+# to sign-off (372 to 406 ps), under the limit of 320.
+export GRT_SPLIT_SLEW = 260
+export GRT_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
 export GRT_HOLD_BUFFER_PERCENT = 1
 export GRT_HOLD_PASSES = 50
 # Legalizing after the repair may move a cell this far (sites, rows), so

@@ -50,6 +50,163 @@ proc timed {label args} {
   }
 }
 
+# SPLITS OF SLOW NETS
+# repair_design judges its buffering on its own Steiner estimate of a net,
+# so a net whose global route is longer than that estimate can keep its
+# slew miss through every pass. In run release-4 two BUFx3 placement
+# buffers in the response queue, each on ten pins over about 32 x 20 um,
+# read 365 to 372 ps at their far pins on the global routes after both
+# repairs (320 allowed) and up to 406 ps at sign-off. A signal net with a
+# load pin over GRT_SPLIT_SLEW ps at the slow corner on the global routes
+# is split in two along the longer side of its loads' box, and a
+# GRT_SPLIT_BUFFER on the net, at the centre of the farther half, takes that
+# half. A copy of the driver on its own input instead, tried on fresh global
+# routes of release-4's database, loaded weak upstream drivers with long
+# wires (570 ps at one copy's input), so the driver's input is left as it
+# is. The legalizer and the incremental global route follow. The cells are made in
+# odb inside the incremental route: insert_buffer stopped there on the
+# parasitics' state (EST-0104).
+proc split_pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc split_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [split_pin_xy $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc split_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc split_sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Lists {net driver loads worst} for each signal net with a load pin over
+# the bound; a net driven by a port or a macro is counted apart.
+proc split_candidates {bound} {
+  set candidates {}
+  set unsplittable 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set slew [get_property [split_sta_pin $iterm] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $bound} {
+      continue
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      utl::warn FLW 872 [format "%s: %.1f ps at a load, not split (driver %s, %d loads)." \
+        [$net getName] $worst [expr {$driver eq "" ? "a port" : [[$driver getInst] getName]}] [llength $loads]]
+      incr unsplittable
+      continue
+    }
+    lappend candidates [list $net $driver $loads $worst]
+  }
+  return [list $candidates $unsplittable]
+}
+
+proc split_halves {iterms} {
+  set xs [lmap iterm $iterms {lindex [split_pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [split_pin_xy $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [split_pin_xy $iterm] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] \
+    [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]
+}
+
+# Makes a buffer of MASTER at XY (um) on NET that takes LOADS onto a new net.
+proc split_new_driver {master net loads name xy} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cell [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    } elseif {[$iterm isInputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $cell setLocation [expr {round([lindex $xy 0] * $dbu - [$master getWidth] / 2)}] \
+    [expr {round([lindex $xy 1] * $dbu - [$master getHeight] / 2)}]
+  $cell setPlacementStatus PLACED
+}
+
+# A net of one load gets a GRT_SPLIT_BUFFER halfway to it.
+proc split_slow_nets {round} {
+  set start [clock seconds]
+  lassign [split_candidates $::env(GRT_SPLIT_SLEW)] candidates unsplittable
+  set buffer [[ord::get_db] findMaster $::env(GRT_SPLIT_BUFFER)]
+  set buffers 0
+  set index 0
+  foreach candidate $candidates {
+    lassign $candidate net driver loads worst
+    set origin [split_pin_xy $driver]
+    if {[llength $loads] == 1} {
+      set second $loads
+      set xy [split_centre [list $driver [lindex $loads 0]]]
+    } else {
+      lassign [split_halves $loads] first second
+      if {[split_distance $origin [split_centre $first]] > [split_distance $origin [split_centre $second]]} {
+        lassign [list $second $first] first second
+      }
+      set xy [split_centre $second]
+    }
+    set name [format "grt_split_%d_%d" $round $index]
+    split_new_driver $buffer $net $second $name $xy
+    incr buffers
+    utl::info FLW 870 [format "%s (%.1f ps at a load): %s at (%.1f, %.1f) um takes %d of its %d loads." \
+      [$net getName] $worst $name {*}$xy [llength $second] [llength $loads]]
+    incr index
+  }
+  utl::info FLW 871 [format "Split round %d: %d nets over %s ps at SS, %d buffers, %d not splittable,\
+    %d s." $round [llength $candidates] $::env(GRT_SPLIT_SLEW) $buffers \
+    $unsplittable [expr {[clock seconds] - $start}]]
+  return [llength $candidates]
+}
+
+# The incremental global route starts ahead of the edits, so that the
+# router sees every changed net: a net split in another session without
+# it kept its old route and its copy had none (EST-0026).
+proc split_and_route {round displacement} {
+  global_route -start_incremental
+  if {[split_slow_nets $round] > 0} {
+    detailed_placement -max_displacement $displacement
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_split_$round.rpt
+  estimate_parasitics -global_routing
+}
+
 grt_figures "before"
 
 # A repair buffer on a macro pin's net can land in a channel between two
@@ -73,6 +230,7 @@ global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_design.rpt
 estimate_parasitics -global_routing
+split_and_route 1 $displacement
 
 # SETUP AND HOLD
 # Hold buffers go in after setup and are capped, then setup is repaired
@@ -102,5 +260,7 @@ detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+split_and_route 2 $displacement
+check_placement -verbose
 
 grt_figures "after"
