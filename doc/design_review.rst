@@ -415,8 +415,15 @@ status gives the run that shows the fix, or what is still open.
        global routes one buffer's output read 191 ps and the far pins 321 to 372 ps at SS, after the
        first electrical repair and a second one after the timing repairs (commit ``87b1369``).
      - Minor
-     - None run yet. Upsize the driver or split off the far pins where a load pin, not the driver,
-       breaks the limit on the global routes, before detailed routing; the routed repair
-       (``make eco``, outside the chain) splits far sinks on the extracted routes.
-     - release-4 (sign-off's electrical check, own reading of the global routes)
-     - open
+     - repair_design judges its buffering on its own Steiner estimate of a net, so a net whose
+       global route is longer keeps its miss through every pass. The global-route repair now splits
+       each signal net with a load over 260 ps at SS on the global routes (``GRT_SPLIT_SLEW``): a
+       BUFx4f on the net at the centre of the farther half of its loads takes that half, or stands
+       halfway to a single load; once after the first electrical repair, so that the timing
+       repairs see it, and once at the end (commit ``3f27237``). On fresh global routes of
+       release-4's database the split took 25 slew violators to 1 (0.7 ps over, at a driver) and
+       setup from -84.3 to -52.7 ps. A copy of the driver on its own input, tried first, loaded
+       weak upstream drivers with long wires and was dropped.
+     - release-4 (sign-off's electrical check, own reading of the global routes); the split on
+       release-4's database with fresh global routes; release-5 for the whole run
+     - fixed in the flow; release-5 to show it

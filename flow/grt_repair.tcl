@@ -63,9 +63,7 @@ proc timed {label args} {
 # half. A copy of the driver on its own input instead, tried on fresh global
 # routes of release-4's database, loaded weak upstream drivers with long
 # wires (570 ps at one copy's input), so the driver's input is left as it
-# is. The legalizer and the incremental global route follow. The cells are made in
-# odb inside the incremental route: insert_buffer stopped there on the
-# parasitics' state (EST-0104).
+# is. The legalizer and the incremental global route follow.
 proc split_pin_xy {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
@@ -140,33 +138,10 @@ proc split_halves {iterms} {
     [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]
 }
 
-# Makes a buffer of MASTER at XY (um) on NET that takes LOADS onto a new net.
-proc split_new_driver {master net loads name xy} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set cell [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach iterm [$cell getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $output
-    } elseif {[$iterm isInputSignal]} {
-      $iterm connect $net
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $cell setLocation [expr {round([lindex $xy 0] * $dbu - [$master getWidth] / 2)}] \
-    [expr {round([lindex $xy 1] * $dbu - [$master getHeight] / 2)}]
-  $cell setPlacementStatus PLACED
-}
-
 # A net of one load gets a GRT_SPLIT_BUFFER halfway to it.
 proc split_slow_nets {round} {
   set start [clock seconds]
   lassign [split_candidates $::env(GRT_SPLIT_SLEW)] candidates unsplittable
-  set buffer [[ord::get_db] findMaster $::env(GRT_SPLIT_BUFFER)]
   set buffers 0
   set index 0
   foreach candidate $candidates {
@@ -183,7 +158,8 @@ proc split_slow_nets {round} {
       set xy [split_centre $second]
     }
     set name [format "grt_split_%d_%d" $round $index]
-    split_new_driver $buffer $net $second $name $xy
+    insert_buffer -buffer_cell $::env(GRT_SPLIT_BUFFER) -load_pins [lmap iterm $second {split_sta_pin $iterm}] \
+      -location $xy -buffer_name $name -net_name ${name}_net
     incr buffers
     utl::info FLW 870 [format "%s (%.1f ps at a load): %s at (%.1f, %.1f) um takes %d of its %d loads." \
       [$net getName] $worst $name {*}$xy [llength $second] [llength $loads]]
@@ -195,16 +171,16 @@ proc split_slow_nets {round} {
   return [llength $candidates]
 }
 
-# The incremental global route starts ahead of the edits, so that the
-# router sees every changed net: a net split in another session without
-# it kept its old route and its copy had none (EST-0026).
+# The buffers go in by the resizer, as repair_design's do, ahead of the
+# incremental route. Cells made in odb instead left the resizer's
+# parasitics inconsistent, and every later repair stopped (EST-0104).
 proc split_and_route {round displacement} {
-  global_route -start_incremental
   if {[split_slow_nets $round] > 0} {
+    global_route -start_incremental
     detailed_placement -max_displacement $displacement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_split_$round.rpt
+    estimate_parasitics -global_routing
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_split_$round.rpt
-  estimate_parasitics -global_routing
 }
 
 grt_figures "before"
