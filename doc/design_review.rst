@@ -420,10 +420,14 @@ status gives the run that shows the fix, or what is still open.
        each signal net with a load over 260 ps at SS on the global routes (``GRT_SPLIT_SLEW``): a
        BUFx4f on the net at the centre of the farther half of its loads takes that half, or stands
        halfway to a single load; once after the first electrical repair, so that the timing
-       repairs see it, and once at the end (commit ``3f27237``). On fresh global routes of
+       repairs see it, and once at the end (commit ``86bb0a4``). On fresh global routes of
        release-4's database the split took 25 slew violators to 1 (0.7 ps over, at a driver) and
        setup from -84.3 to -52.7 ps. A copy of the driver on its own input, tried first, loaded
-       weak upstream drivers with long wires and was dropped.
+       weak upstream drivers with long wires and was dropped; buffers made in odb (commit
+       ``3f27237``) stopped every later repair of the stage (EST-0104) and were replaced by
+       insert_buffer. In release-5 the two rounds split 84 and 8 nets, the second again the head
+       select nets (up to 479.8 ps before it), and the global routes after their repair held no
+       slew or capacitance violator, with setup -0.8 ps.
      - release-4 (sign-off's electrical check, own reading of the global routes); the split on
-       release-4's database with fresh global routes; release-5 for the whole run
-     - fixed in the flow; release-5 to show it
+       release-4's database with fresh global routes; release-5's global-route stage
+     - fixed on the global routes; open until sign-off's electrical check passes on release-5

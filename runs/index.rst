@@ -367,6 +367,18 @@ count unless the row says sign-off.
      - 12 slew violators at SS on two response queue nets; clock slew 58.5 ps at TT and port skew pass;
        ``core_clk`` 363.6 ps insertion and 82.0 ps skew at SS; 819,905 um of wire
      - :doc:`release-4`
+   * - release-5
+     - release-4's flow with slow nets split on the global routes (commit ``86bb0a4``), from an empty
+       build folder; a first global-route stage with the split's buffers made in odb (``3f27237``)
+       ended at -137.3 ps (EST-0104 stopped its repairs) and was run again
+     - detailed routing, stopped in its stubborn-tile iteration at 20:50
+     - -0.8 after the global-route repair
+     - -0.8 after the global-route repair
+     - -5.0 at FF after the global-route repair
+     - none in the final congestion report
+     - 53 after nine iterations (46,973, 11,352, 10,133, 1,190, 272, 129, 73, 53, 53); not finished
+     - 0 slew and 0 capacitance violators at SS on the global routes
+     - :doc:`release-5`
 
 Build and CI times
 ------------------
@@ -378,6 +390,12 @@ its repair 13, global routing with its repair 43, detailed routing about 95 (14 
 flavour swaps and fill cells 14. Release-2's detailed routing took 25 minutes for its first pass
 alone. Sign-off took 22 minutes in release-1. ``make eco`` took 3 h 31 min in eco-4, outside the
 chain.
+
+Release-5 (commit ``86bb0a4``) started at 15:26 from an empty build folder: synthesis to the placed
+design 25 minutes, its repair and the tree 8, the tree repair 47 (to 16:46), the first global-route stage
+16:46 to 17:33, stopped in detailed routing at 17:41; the second global-route stage 18:10 to 19:13
+(1 h 1 min on 8 threads) ; detailed routing from 19:13 on 14 threads, in its stubborn-tile
+iteration at 20:50, when it was stopped.
 
 Release-4 (commit ``382221e``) ran from 08:09 to about 12:50 on this machine, starting at the placed
 design's repair: the global-route stage ended at about 10:22, detailed routing took 1 h 21.5 min on

@@ -64,19 +64,28 @@ typical-only SRAM models and are estimates.
 
 ## Status
 
-**The design is not signed off, and release 1.0 has not been cut.** The latest whole run is release-4
-(runs/release-4.rst, commit `382221e`). Every timing item of sign-off passes in both modes at SS, TT
-and FF (setup +0.1 ps, hold +3.2 ps), and the clock slew and port skew pass. Its verdict was `SIGNOFF
-FAIL` because the pending rows for slack and clocks, written for release-3, no longer covered a miss.
-Those rows are gone from `signoff/pending`, and sign-off's slack, clocks and electrical checks alone
+**The design is not signed off, and release 1.0 has not been cut.** The latest whole sign-off run is
+release-4 (runs/release-4.rst, commit `382221e`). Every timing item of sign-off passes in both modes at
+SS, TT and FF (setup +0.1 ps, hold +3.2 ps), and the clock slew and port skew pass. Its verdict was
+`SIGNOFF FAIL` because the pending rows for slack and clocks, written for release-3, no longer covered a
+miss. Those rows are gone from `signoff/pending`, and sign-off's slack, clocks and electrical checks alone
 (`--only`) on the same build then gave the result quoted in the run record. The electrical check stays
 open, and `make targets` leaves `core_clk`'s insertion and skew at SS open. No release bars ran on
 release-4.
 
+Release-5 (runs/release-5.rst, commit `86bb0a4`) is the run from an empty build folder with the fix for
+the electrical miss: nets with a load over 260 ps at SS on the global routes are split by a buffer
+(design review, closure row 17). On its global routes after their repair it reads setup -0.8 ps, hold
+-5.0 ps at FF and no slew or capacitance violator (release-4: -8.4 ps and 10 slew violators).
+Its detailed route stood at 53 violations after its two guide-tile iterations (release-4 went from 25 to 0 in its
+stubborn-tile pass) when it was stopped at 20:50; the flavour swap, the final stage,
+sign-off and `make targets` have not run on release-5, so every layout row below is still release-4's.
+
 | Open item | Best figure | Cause | Next step |
 |---|---|---|---|
-| Slew at SS, TT and FF | 12 pins at SS, worst 0.406 ns (0.32 allowed), 8 at TT, 6 at FF (release-4; release-1 84 at SS) | two BUFx3 placement buffer nets of the response queue's head select, ten pins each over about 32 x 20 um, whose far pins already broke the limit on the global routes after both electrical repairs (design review, closure row 17) | upsize the driver or split the far pins on the global routes before detailed routing |
+| Slew at SS, TT and FF | 12 pins at SS, worst 0.406 ns (0.32 allowed), 8 at TT, 6 at FF (release-4, sign-off); 0 on release-5's global routes | two BUFx3 placement buffer nets of the response queue's head select, ten pins each over about 32 x 20 um, whose far pins broke the limit on the global routes, where repair_design judges by its own Steiner estimate (design review, closure row 17) | sign-off of release-5, then the pending row goes if the check passes |
 | `core_clk` insertion and skew at SS | 363.6 and 82.0 ps (350 and 80); FF passes | X-tree stages and delay buffers ahead of early branches | listed miss after three trunk forms (cts-5, cts-6); a two-level X-tree read 18.8 ps later at the tree step (release-4) |
+| Sign-off from an empty build folder with `--record`, and the release bars | release-5 built from an empty folder up to its final stage | the sign-off stage and `make release` did not fit in the time left | `make signoff SIGNOFF_ARGS=--record` and `make targets` on release-5's build, then `make release` |
 
 Closed since release-3: setup (the fanout trees of `flow/fanout_trees.tcl` replaced the nine-buffer
 chain to the tracker's match, design review closure row 16) and clock slew (larger leaves, sized again
@@ -102,6 +111,9 @@ Also open:
   them from the design (function-2).
 - **Macro power.** Sign-off counts 85.3 mW for the ten SRAMs, where the plan's power budget assumed
   38 mW. The drop passes with it.
+- **Repeated helpers.** The split's pin position, centre and halving procedures in
+  `flow/grt_repair.tcl` repeat those of `flow/eco.tcl`. They stay in the stage's own script so that
+  release-5's stamps hold for its commit; one shared file for both is open.
 - **`split_write_queue`.** Two register map flops have no reset (design review, closure row 11). The
   reset X simulation passes.
 
