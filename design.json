@@ -54,7 +54,8 @@
       "+test=disable",
       "+test=window",
       "+test=paused_clock",
-      "+test=interleave"
+      "+test=interleave",
+      "+test=disable_last_flit,reset_answered,lane_reset_stopped"
     ]
   },
   "spec": "doc/plan.rst",

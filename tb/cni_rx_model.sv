@@ -104,7 +104,8 @@ package cni_rx_model_pkg;
 
   // RECEIVER REFERENCE
   // Takes the counted flits in sequence order, exactly once each, and predicts the mesh beats per class and
-  // network, the open messages, and the entries that hold credits. The per-queue orders are ring buffers
+  // network, the open messages, and the entries that hold credits. Each message keeps the sequence of its
+  // last flit, so a link fall can tell what counted before the final E. The per-queue orders are ring buffers
   // because Verilator 5.046 loses entries on push_back and pop_front of a queue array element with a
   // variable index.
   class cni_rx_reference;
@@ -114,6 +115,7 @@ package cni_rx_model_pkg;
     logic [511:0] line [POOL];
     bit [1:0] halves [POOL];
     bit is_data [POOL];
+    int last_sequence [POOL];
     int pool_next;
     int ring [6][POOL];
     int ring_head [6];
@@ -165,7 +167,7 @@ package cni_rx_model_pkg;
       return ring_tail[2 * cls + network] - ring_head[2 * cls + network];
     endfunction
 
-    function void accept(logic [239:0] payload);
+    function void accept(logic [239:0] payload, int sequence_number);
       logic [3:0] kind;
       logic [235:0] body;
       int cls;
@@ -193,6 +195,7 @@ package cni_rx_model_pkg;
         pool_next = (pool_next + 1) % POOL;
         header[index] = body[235:108];
         is_data[index] = data;
+        last_sequence[index] = sequence_number;
         halves[index] = 0;
         line[index] = '0;
         push(2 * cls + network, index);
@@ -213,6 +216,7 @@ package cni_rx_model_pkg;
           unmatched_count++;
           return;
         end
+        last_sequence[index] = sequence_number;
         if (kind == KIND_DATA0) begin
           line[index][0 +: 224] = body[223:0];
           halves[index][0] = 1'b1;
@@ -306,20 +310,19 @@ package cni_rx_model_pkg;
       return "";
     endfunction
 
-    // Link disabled: open data messages go, complete ones drain
-    function void discard_incomplete();
-      int q;
+    // Link disabled: a message whose flits all counted before the final E drains, every other goes
+    function void discard_at_fall(int final_sequence);
       int kept;
       int index;
-      for (int network = 0; network < 2; network++) begin
-        q = 4 + network;
+      for (int q = 0; q < 6; q++) begin
         kept = ring_head[q];
         for (int i = ring_head[q]; i < ring_tail[q]; i++) begin
           index = ring[q][i % POOL];
-          if (is_data[index] && halves[index] != 2'b11) begin
+          if (last_sequence[index] >= final_sequence || (is_data[index] && halves[index] != 2'b11)) begin
             discarded_count++;
-            outstanding[4 + network]--;
-            outstanding[6 + network]--;
+            outstanding[q]--;
+            if (is_data[index])
+              outstanding[6 + q % 2]--;
           end else begin
             ring[q][kept % POOL] = index;
             kept++;
@@ -833,7 +836,7 @@ package cni_rx_model_pkg;
         counted_sent++;
       end else if (!hold_new && next_new - acknowledged <= 127 && new_flit_after(payload)) begin
         store[next_new & 255] = payload;
-        reference.accept(payload);
+        reference.accept(payload, next_new);
         next_new++;
         send_pointer++;
         counted_sent++;

@@ -72,6 +72,7 @@ module cni_rx_tb;
   );
 
   // RUN SETTINGS
+  string test_list = "workload";   // comma-separated, run in order
   string test_name = "workload";
   real core_period = 0.941;
   real lane_period = 0.9997;
@@ -79,8 +80,11 @@ module cni_rx_tb;
   int lane_skew [4] = '{0, 1, 0, 1};
   bit lane_clock_run [4] = '{1, 1, 1, 1};
   bit lane_clock_stopped [4] = '{0, 0, 0, 0};
+  bit lane_clock_cut [4] = '{0, 0, 0, 0};   // rising edges dropped from the next one on
+  int lane_clock_rises [4] = '{0, 0, 0, 0};
   int lane_mute [4] = '{0, 0, 0, 0};
-  real time_limit_ns = 60000.0;
+  real time_limit_ns = 60000.0;   // for each test of the list
+  real test_start_ns = 0.0;
   bit verbose = 0;
 
   cni_rx_reference reference;
@@ -180,6 +184,8 @@ module cni_rx_tb;
           rise_time[p] = lane_clock_stopped[p] ? 1.0e9 : generator_time + lane_phase[p] * lane_period;
         end
         generator_time += lane_period;
+      end else if (which < 4 && lane_clock_cut[which]) begin
+        rise_time[which] = 1.0e9;
       end else if (which < 4) begin
         slot = generator_cycle - lane_skew[which];
         if (slot < 0) begin
@@ -192,6 +198,7 @@ module cni_rx_tb;
         if (lane_mute[which] > 0)
           lane_mute[which]--;
         rx_clk[which] = 1;
+        lane_clock_rises[which]++;
         rise_time[which] = 1.0e9;
         fall_time[which] = next_time + lane_period / 2.0;
         word_time[which] = next_time + 0.25;
@@ -269,6 +276,8 @@ module cni_rx_tb;
   bit mrsp_hold = 0;
   logic [319:0] mrsp_hold_data = '0;
   bit previous_reg_ack = 0;
+  int reg_ack_rises = 0;
+  int request_low_samples = 0;
   bit previous_link = 0;
   bit pending_write = 0;
   bit pending_taken = 0;
@@ -285,6 +294,9 @@ module cni_rx_tb;
   int link_rises = 0;
   int link_low_start = 0;        // cycle of the last fall of tx_link_ready or core reset release
   int link_rise_cycle = 0;
+  int final_ack = 0;             // logical E shown in the first cycle with tx_link_ready low
+  int last_up_accepts = 0;       // counted flits accepted in the last cycle with tx_link_ready high
+  int release_cycle = -1;        // sample at which the transmitter is let go
   int credits_returned [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int beats_total = 0;
   int deadline = 1 << 30;
@@ -379,11 +391,14 @@ module cni_rx_tb;
     string text;
 
     core_cycle++;
+    if (core_cycle == release_cycle)
+      tx.hold_new = 0;
     reset_samples = core_rst_n ? 0 : reset_samples + 1;
+    request_low_samples = reg_req ? 0 : request_low_samples + 1;
     full_reset = reset_samples >= (reset_seen ? 2 : 4);
     if (core_cycle > deadline)
       fail($sformatf("watchdog: %s", deadline_text));
-    if ($realtime > time_limit_ns)
+    if ($realtime - test_start_ns > time_limit_ns)
       fail("watchdog: run time limit");
 
     // Flops start from random states and the synchronized core reset clears them only at the first edges,
@@ -402,7 +417,8 @@ module cni_rx_tb;
     if (full_reset) begin
       if (mreq_valid !== 1'b0 || mrsp_valid !== 1'b0)
         fail("mesh valid high in core reset");
-      if (reg_ack !== 1'b0)
+      // An answered request keeps reg_ack through the reset until the synchronized reg_req is seen low
+      if (reg_ack !== 1'b0 && !(previous_reg_ack && request_low_samples <= 3))
         fail("reg_ack high in core reset");
       if (tx_credit_return !== 8'd0 || tx_retry_request !== 1'b0)
         fail("credit or retry pulse in core reset");
@@ -466,6 +482,7 @@ module cni_rx_tb;
 
     // register handshake
     if (reg_ack === 1'b1 && !previous_reg_ack) begin
+      reg_ack_rises++;
       if (!reg_req)
         fail("reg_ack rose with no request");
       if (pending_write && pending_taken)
@@ -503,9 +520,9 @@ module cni_rx_tb;
       link_low_start = core_cycle;
       tx.link_fall();
       if (core_rst_n && previous_reset_n) begin
-        if (tx.acknowledged != tx.next_new)
-          fail("bench: link disabled with flits still unacknowledged");
-        reference.discard_incomplete();
+        final_ack = tx.logical(tx_ack_sequence);
+        last_up_accepts = final_ack - tx.acknowledged;
+        reference.discard_at_fall(final_ack);
       end
     end
     if (!core_rst_n && tx.link_up)
@@ -1736,9 +1753,441 @@ module cni_rx_tb;
     expect_error_bits(0, 7'h7F, "no error under the worst interleave");
   endtask
 
+  // A response data header and its half 0 wait at the head of their region. Half 1 is let go so that it
+  // reaches the link control near the cycle in which a write of LINK_CONTROL = 0 takes effect, placed from
+  // the measured latencies of a flit and of that write. Each trial is judged by the final E alone.
+  task automatic last_flit_setup(bit network, output int half_sequence);
+    quiesce("before a data message");
+    guard(3000, "block empty before a data message");
+    while (reference.pending_messages() != 0 || reference.response_current != -1)
+      @(posedge core_clk);
+    unguard();
+    traffic(0, 0, 0, 1, 0);
+    tx.network_mask = network ? 2 : 1;
+    tx.max_open = 1;
+    send(1, "data header");
+    tx.half_next = 1;
+    send(1, "half 0");
+    quiesce("data header and half 0");
+    if (reference.queued(CLASS_RESPONSE, network) != 1 || mrsp_valid === 1'b1)
+      fail("bench: data header not waiting for its line");
+    traffic(0, 0, 0, 0, 1);
+    half_sequence = tx.next_new;
+  endtask
+
+  task automatic test_disable_last_flit();
+    int offsets [10] = '{0, -1, 1, -2, 2, -3, 3, 0, -1, 1};
+    int half_sequence;
+    int flit_latency;
+    int write_latency;
+    int lead;
+    int base;
+    int sent;
+    int delivered;
+    int discarded;
+    bit counted;
+    string outcome;
+    int landed;
+    int kept;
+    lane_period = 0.9997;
+    lane_skew = '{0, 1, 2, 1};
+    traffic(1, 1, 1, 1, 2);
+    start_up();
+    wait_established("link start");
+    retry_allowed = 0;
+    link_fall_allowed = 1;
+    send(600, "traffic before the trials");
+    drain("before the trials");
+
+    // latency from letting half 1 go to the sample that shows it in E
+    last_flit_setup(0, half_sequence);
+    @(posedge core_clk);
+    release_cycle = core_cycle + 2;
+    guard(200, "half 1 acknowledged");
+    while (tx.acknowledged <= half_sequence)
+      @(posedge core_clk);
+    unguard();
+    flit_latency = core_cycle - release_cycle;
+
+    // latency from the write call to the first sample with tx_link_ready low
+    traffic(1, 1, 1, 0, 0);
+    tx.network_mask = 3;
+    quiesce("before the timed disable");
+    @(posedge core_clk);
+    base = core_cycle;
+    write_register(ADDR_LINK_CONTROL, 0);
+    write_latency = link_low_start - base;
+    write_register(ADDR_LINK_CONTROL, 1);
+    wait_established("link restart after the timed disable");
+    lead = flit_latency + 4;
+
+    landed = 0;
+    kept = 0;
+    foreach (offsets[i]) begin
+      last_flit_setup(i % 2, half_sequence);
+      sent = tx.new_sent;
+      delivered = reference.messages_delivered;
+      discarded = reference.discarded_count;
+      @(posedge core_clk);
+      base = core_cycle;
+      release_cycle = base + lead + write_latency - flit_latency + offsets[i];
+      cycles(lead);
+      write_register(ADDR_LINK_CONTROL, 0);
+      if (tx_link_ready !== 1'b0 || link_low_start <= base)
+        fail("tx_link_ready did not fall on the disable");
+
+      // half 1 either counts before the final E and its message leaves, or the message is discarded
+      counted = tx.new_sent > sent && final_ack > half_sequence;
+      outcome = "not counted";
+      if (counted)
+        outcome = "counted";
+      if (last_up_accepts > 1)
+        fail($sformatf("bench: %0d flits accepted in the last cycle up, one at most expected", last_up_accepts));
+      if (last_up_accepts == 1 && final_ack == half_sequence + 1)
+        landed++;
+      if (counted)
+        kept++;
+      if (verbose)
+        $display("%0.1f ns offset %0d: half 1 %s, final E %0d, %0d accepted in the last cycle up", $realtime,
+                 offsets[i], outcome, final_ack, last_up_accepts);
+      write_register(ADDR_LINK_CONTROL, 1);
+      wait_link_up("link rise after a disable around half 1");
+      if (reference.messages_delivered - delivered != int'(counted) ||
+          reference.discarded_count - discarded != int'(!counted))
+        fail($sformatf("data message with half 1 %s before the final E: %0d delivered, %0d discarded",
+                       outcome, reference.messages_delivered - delivered,
+                       reference.discarded_count - discarded));
+      traffic(1, 1, 1, 0, 0);
+      tx.network_mask = 3;
+      wait_established("link restart after a disable around half 1");
+    end
+    $display("disable_last_flit: %0d trials, half 1 counted in %0d, in the last cycle up in %0d", $size(offsets), kept,
+             landed);
+    $display("disable_last_flit: flit latency %0d cycles, write latency %0d cycles", flit_latency, write_latency);
+    if (landed == 0)
+      fail("bench: half 1 never accepted in the last cycle with tx_link_ready high");
+
+    // nothing lost after the last rise
+    link_fall_allowed = 0;
+    tx.max_open = 64;
+    traffic(1, 1, 1, 1, 2);
+    send(1000, "traffic after the trials");
+    drain("disable_last_flit");
+  endtask
+
+  // A read is answered, its pins are moved on to a write of LINK_CONTROL = 0 with reg_req still high, and a
+  // core reset falls inside the handshake. That write must never be made.
+  task automatic answered_reset_case(int gap, int hold, int fall);
+    logic [31:0] status;
+    int rises;
+    int seen;
+    int release_at;
+    int earlier;
+    earlier = link_rises;
+    while (register_busy)
+      @(posedge core_clk);
+    register_busy = 1;
+    pending_write = 0;
+    rises = reg_ack_rises;
+    reg_write = 0;
+    reg_addr = ADDR_LINK_STATUS;
+    reg_wdata = '0;
+    #0.3;
+    reg_req = 1;
+    guard(100, "reg_ack for the LINK_STATUS read");
+    while (reg_ack !== 1'b1)
+      @(posedge core_clk);
+    unguard();
+    seen = core_cycle;
+    #0.2;
+    status = reg_rdata;
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("LINK_STATUS %h before the core reset, expected up and aligned", status));
+
+    // next access set up while reg_req stays high, then the reset
+    reg_write = 1;
+    reg_addr = ADDR_LINK_CONTROL;
+    reg_wdata = '0;
+    cycles(gap);
+    #0.37;
+    core_rst_n = 0;
+    release_at = core_cycle + hold;
+    while (!core_rst_n || reg_req) begin
+      @(posedge core_clk);
+      #0.2;
+      if (!core_rst_n && core_cycle >= release_at)
+        core_rst_n = 1;
+      if (reg_req && core_cycle >= seen + fall)
+        reg_req = 0;
+    end
+    guard(100, "reg_ack low after the answered request");
+    while (reg_ack !== 1'b0)
+      @(posedge core_clk);
+    unguard();
+    #0.13;
+    reg_write = 0;
+    reg_addr = '0;
+    register_busy = 0;
+    if (reg_ack_rises - rises != 1)
+      fail($sformatf("reg_ack rose %0d times for one answered request across a core reset (%0d, %0d, %0d)",
+                     reg_ack_rises - rises, gap, hold, fall));
+
+    // the next request is served once, and the link restarts with enable set
+    rises = reg_ack_rises;
+    expect_register(ADDR_LINK_CONTROL, 1, 32'h1, "LINK_CONTROL after a core reset inside an answered request");
+    if (reg_ack_rises - rises != 1)
+      fail("the request after the core reset was not served exactly once");
+    wait_link_up("link rise after a core reset inside an answered request");
+    if (link_rises != earlier + 1 || link_rise_cycle - link_low_start > 520)
+      fail($sformatf("tx_link_ready rose %0d cycles after the core reset, expected once at 512 to 520",
+                     link_rise_cycle - link_low_start));
+    wait_established("link restart after a core reset inside an answered request");
+  endtask
+
+  // A write raised in the middle of a core reset is made once, after the reset, with its own pins
+  task automatic request_in_reset(int lead_cycles, int held_cycles);
+    int rises;
+    int earlier;
+    earlier = link_rises;
+    while (register_busy)
+      @(posedge core_clk);
+    register_busy = 1;
+    #0.37;
+    core_rst_n = 0;
+    cycles(lead_cycles);
+    rises = reg_ack_rises;
+    reg_write = 1;
+    reg_addr = limit_address(1);
+    reg_wdata = 40;
+    pending_write = 1;
+    pending_taken = 1;
+    pending_address = limit_address(1);
+    pending_data = 40;
+    #0.3;
+    reg_req = 1;
+    cycles(held_cycles);
+    #0.37;
+    core_rst_n = 1;
+    guard(100, "reg_ack for a request raised in core reset");
+    while (reg_ack !== 1'b1)
+      @(posedge core_clk);
+    unguard();
+    #0.2;
+    reg_req = 0;
+    guard(100, "reg_ack low after a request raised in core reset");
+    while (reg_ack !== 1'b0)
+      @(posedge core_clk);
+    unguard();
+    #0.13;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    register_busy = 0;
+    if (reg_ack_rises - rises != 1)
+      fail($sformatf("reg_ack rose %0d times for a request raised in core reset", reg_ack_rises - rises));
+    expect_register(limit_address(1), 40, 32'h1FF, "write raised in core reset");
+    wait_established("link restart after a request raised in core reset");
+    if (link_rises != earlier + 1)
+      fail("bench: link did not restart once after a request raised in core reset");
+  endtask
+
+  // The fifth case lowers reg_req inside a long reset
+  task automatic test_reset_answered();
+    int gaps [7] = '{0, 3, 1, 2, 1, 0, 0};
+    int holds [7] = '{2, 10, 5, 3, 40, 0, 0};
+    int falls [7] = '{20, 60, 35, 47, 20, 0, 0};
+    lane_period = 0.9997;
+    lane_skew = '{0, 1, 1, 2};
+    traffic(1, 1, 1, 1, 2);
+    start_up();
+    wait_established("link start");
+    link_fall_allowed = 1;
+    send(400, "traffic before the resets");
+    for (int i = 0; i < 7; i++) begin
+      if (i >= 5) begin
+        gaps[i] = $urandom_range(0, 3);
+        holds[i] = $urandom_range(2, 10);
+        falls[i] = $urandom_range(20, 60);
+      end
+      answered_reset_case(gaps[i], holds[i], falls[i]);
+      send(300, "traffic after a core reset inside an answered request");
+    end
+    request_in_reset(2, 4);
+    link_fall_allowed = 0;
+    send(600, "traffic after a request raised in core reset");
+    drain("reset_answered");
+  endtask
+
+  // A PHY that loses its recovered clock asserts the lane reset at once. The reset is asserted while the
+  // lane clock is low, and the clock gives no rising edge until after the check.
+  task automatic test_lane_reset_stopped();
+    logic [31:0] status;
+    logic [31:0] error;
+    logic [7:0] ack;
+    int earlier;
+    int rises;
+    lane_period = 1.0003;
+    lane_skew = '{0, 2, 1, 0};
+    traffic(1, 1, 1, 1, 2);
+    start_up();
+    wait_established("link start");
+    link_fall_allowed = 0;
+    send(600, "traffic before the lane resets");
+    for (int p = 0; p < 4; p++) begin
+      clear_errors();
+      expect_error_bits(0, 7'h7F, $sformatf("no error before the reset of lane %0d", p));
+      earlier = retries;
+
+      // reset and clock stop in the low phase
+      @(negedge rx_clk[p]);
+      #0.1;
+      lane_clock_cut[p] = 1;
+      rx_rst_n[p] = 0;
+      rises = lane_clock_rises[p];
+      cycles(200);
+      read_register(ADDR_LINK_STATUS, status);
+      read_register(ADDR_ERROR, error);
+      if (status[6:3] !== 4'(1 << p) || status[1] !== 1'b0)
+        fail($sformatf("LINK_STATUS %h with lane %0d in reset and its clock stopped, expected its flush alone",
+                       status, p));
+      if (error[4] !== 1'b1 || error[3] !== 1'b0)
+        fail($sformatf("ERROR %h with lane %0d in reset and its clock stopped, expected alignment lost and no overflow",
+                       error[6:0], p));
+      if (retries == earlier)
+        fail($sformatf("no retry request after the reset of lane %0d with its clock stopped", p));
+
+      // held there, nothing is taken
+      ack = tx_ack_sequence;
+      cycles(300);
+      read_register(ADDR_LINK_STATUS, status);
+      if (status[6:3] !== 4'(1 << p) || status[1:0] !== 2'b01 || tx_ack_sequence !== ack)
+        fail($sformatf("LINK_STATUS %h after 500 cycles with lane %0d in reset and its clock stopped", status, p));
+      if (lane_clock_rises[p] != rises)
+        fail("bench: lane clock edge while stopped");
+
+      // clock back, then reset released
+      lane_clock_cut[p] = 0;
+      #20.3;
+      rx_rst_n[p] = 1;
+      send(1200, $sformatf("recovery after the reset of lane %0d", p));
+      read_register(ADDR_LINK_STATUS, status);
+      if (status[1] !== 1'b1 || status[6:3] !== 4'd0)
+        fail($sformatf("LINK_STATUS %h after lane %0d rejoined", status, p));
+      expect_error_bits(7'h10, 7'h18, $sformatf("no lane overflow through the reset of lane %0d", p));
+    end
+    drain("lane_reset_stopped");
+  endtask
+
+  // TEST LIST
+  string test_names [13] = '{"workload", "skew", "crc", "backpressure", "resets", "registers", "disable", "window",
+                             "paused_clock", "interleave", "disable_last_flit", "reset_answered",
+                             "lane_reset_stopped"};
+
+  function automatic void split_list(string text, ref string names [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "skew": test_skew();
+      "crc": test_crc();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "registers": test_registers();
+      "disable": test_disable();
+      "window": test_window();
+      "paused_clock": test_paused_clock();
+      "interleave": test_interleave();
+      "disable_last_flit": test_disable_last_flit();
+      "reset_answered": test_reset_answered();
+      "lane_reset_stopped": test_lane_reset_stopped();
+      default: fail($sformatf("bench: no task for test %s", name));
+    endcase
+  endtask
+
+  // Every reset is asserted before the models are replaced, so the monitor sees the last test's link fall
+  // on the old transmitter. The monitor's copies of the previous sample follow the pins and are kept.
+  task automatic restart_bench();
+    @(posedge core_clk);
+    #0.37;
+    core_rst_n = 0;
+    rx_rst_n = '0;
+    scan_mode = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    cycles(20);
+
+    // models
+    reference = new();
+    tx = new(reference);
+    tx.marker_phase = 40;
+    registers_reset();
+    for (int t = 0; t < 8; t++)
+      credit_bound[t] = model_limit[t];
+
+    // lane settings
+    lane_period = 0.9997;
+    lane_phase = '{0.20, 0.45, 0.70, 0.90};
+    lane_skew = '{0, 1, 0, 1};
+    lane_clock_run = '{1, 1, 1, 1};
+    lane_clock_cut = '{0, 0, 0, 0};
+    lane_clock_rises = '{0, 0, 0, 0};
+    lane_mute = '{0, 0, 0, 0};
+
+    // monitor flags and counters
+    unguard();
+    reg_ack_rises = 0;
+    pending_write = 0;
+    pending_taken = 0;
+    pending_address = '0;
+    pending_data = '0;
+    retry_allowed = 1;
+    link_fall_allowed = 1;
+    retries = 0;
+    last_retry_cycle = -100000;
+    retry_gap = 0;
+    replays_at_retry = 0;
+    link_rises = 0;
+    link_rise_cycle = 0;
+    final_ack = 0;
+    last_up_accepts = 0;
+    release_cycle = -1;
+    credits_returned = '{0, 0, 0, 0, 0, 0, 0, 0};
+    beats_total = 0;
+    previous_ack = '0;
+    turn_check = 0;
+    request_turns = 0;
+    request_history = '{0, 0, 0};
+    response_turns = 0;
+    last_response_network = 0;
+
+    // ready patterns
+    ready_pause = '{0, 0};
+    ready_stretch = '{0, 0};
+    paused_messages = 0;
+    previous_valid = '{0, 0};
+    previous_ready = '{0, 0};
+    stall_length = '{0, 0};
+    first_valid_drops = '{0, 0};
+    middle_pauses = 0;
+    full_stalls = '{0, 0};
+    test_start_ns = $realtime;
+  endtask
+
   // MAIN
   initial begin : main
-    if ($value$plusargs("test=%s", test_name)) begin
+    string names [$];
+    bit known;
+    if ($value$plusargs("test=%s", test_list)) begin
     end
     if ($value$plusargs("period_ns=%f", core_period)) begin
     end
@@ -1752,22 +2201,33 @@ module cni_rx_tb;
     for (int t = 0; t < 8; t++)
       credit_bound[t] = model_limit[t];
 
-    case (test_name)
-      "workload": test_workload();
-      "skew": test_skew();
-      "crc": test_crc();
-      "backpressure": test_backpressure();
-      "resets": test_resets();
-      "registers": test_registers();
-      "disable": test_disable();
-      "window": test_window();
-      "paused_clock": test_paused_clock();
-      "interleave": test_interleave();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    report_transmitter();
-    if (reference.pending_messages() != 0)
-      fail("messages left undelivered");
+    // every name is checked before the first test starts
+    split_list(test_list, names);
+    foreach (names[i]) begin
+      known = 0;
+      foreach (test_names[k])
+        if (names[i] == test_names[k])
+          known = 1;
+      if (!known) begin
+        test_name = names[i];
+        fail($sformatf("unknown test %s", names[i]));
+      end
+    end
+
+    foreach (names[i]) begin
+      if (finished)
+        break;
+      test_name = names[i];
+      if (i > 0)
+        restart_bench();
+      $display("%0.1f ns: test %s started", $realtime, test_name);
+      run_test(test_name);
+      report_transmitter();
+      if (reference.pending_messages() != 0)
+        fail("messages left undelivered");
+      if (!finished)
+        $display("%0.1f ns: test %s passed", $realtime, test_name);
+    end
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
