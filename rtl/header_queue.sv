@@ -179,6 +179,15 @@ module header_queue #(
     logic [1:0]   waiting;
     logic [1:0]   head_complete;
     logic [7:0]   head_slot [2];
+    logic         link_was_up;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        link_was_up <= 1'b0;
+      end else begin
+        link_was_up <= link_up;
+      end
+    end
 
     function automatic logic [127:0] decode(input logic [6:0] value);
       logic [7:0]  high;
@@ -264,9 +273,11 @@ module header_queue #(
         assign head_slot[n][b] = |(head_select[n] & entry_slot[b]);
       end
 
-      // While the link is down no data flit is taken, so an incomplete line never completes. The
-      // completion still in flight from the last cycle up is let through first.
-      assign waiting[n] = present & head_staged[n] & ~head_complete[n] & ~link_up & ~complete_valid;
+      // While the link is down no data flit is taken, so an incomplete line never completes. A flit
+      // taken in the last cycle up is matched in the first cycle down and completes its line in the
+      // cycle after, so the discard waits for both.
+      assign waiting[n] = present & head_staged[n] & ~head_complete[n] & ~link_up & ~link_was_up
+                        & ~complete_valid;
     end
 
     assign discard = |waiting;

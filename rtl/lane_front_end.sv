@@ -85,12 +85,20 @@ module lane_front_end #(
     .q   (request_seen)
   );
 
-  always_ff @(posedge rx_clk) begin
+  // The lane reset is set at its assertion, without waiting for an edge of rx_clk, because a PHY
+  // asserts it when the recovered clock is lost and the core must still see the flush.
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
       lane_reset <= 1'b1;
-      flush_ack <= 1'b0;
     end else begin
       lane_reset <= lane_reset & ~request_seen;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      flush_ack <= 1'b0;
+    end else begin
       flush_ack <= request_seen;
     end
   end

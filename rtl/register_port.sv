@@ -34,10 +34,19 @@ module register_port (
     if (rst) begin
       access_valid <= 1'b0;
       access_done <= 1'b0;
-      reg_ack <= 1'b0;
     end else begin
       access_valid <= start;
       access_done <= access_valid;
+    end
+  end
+
+  // A core reset keeps an acknowledge until its request falls, so an answered request is not made
+  // again after the reset. The acknowledge is its own record: a separate flag would power up
+  // unknown and could block a first request that the requester raised on seeing reg_ack low.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_ack <= reg_ack & request_seen;
+    end else begin
       reg_ack <= access_done | (reg_ack & request_seen);
     end
   end
