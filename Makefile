@@ -244,7 +244,7 @@ function:
 # The function checks and the flow share the machine: six and eight threads.
 ci:
 	$(MAKE) -j2 --output-sync=target function ci-place
-	$(MAKE) check-cases x-sim x-sim-case latency latency-case
+	$(MAKE) check-cases x-sim x-sim-case x-sim-rtl x-sim-rtl-case latency latency-case
 
 # OWN CHECKS
 include scripts/sim.mk

@@ -6,7 +6,8 @@ SIM_MODELS ?= tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
 ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 export ASAP7_LEF ?= $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: scan-shift scan-shift-case x-sim x-sim-case latency latency-case sim-cases
+.PHONY: scan-shift scan-shift-case x-sim x-sim-case x-sim-rtl x-sim-rtl-case latency latency-case \
+        sim-cases
 
 # CELL MODELS
 # The kit has cell models for RVT only. The run-time copy repeats them for LVT and SLVT by name,
@@ -59,6 +60,19 @@ x-sim-case: $(SIM_CELLS) $(filter $(SIM_BUILD)/%,$(XSIM_NETLIST))
 	    $(SIM_CELLS) $(SIM_MODELS) || status=1; \
 	done; exit $$status
 
+# The same bench on the RTL. It is X-optimistic, so it does not stand in for the netlist run.
+XSIM_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+
+x-sim-rtl: $(SIM_CELLS)
+	scripts/x_sim/run.sh --rtl $(XSIM_BUILD)/rtl $(SIM_CELLS) $(SIM_MODELS) $(XSIM_SOURCES)
+
+x-sim-rtl-case: $(SIM_CELLS)
+	@test -n "$(wildcard tests/cases/xsim_*.sed)" || { echo "FAIL no x-sim cases"; exit 2; }
+	@status=0; for case in tests/cases/xsim_*.sed; do \
+	  scripts/x_sim/run.sh --rtl --case $$case $(XSIM_BUILD)/rtl_$$(basename $$case .sed) \
+	    $(SIM_CELLS) $(SIM_MODELS) $(XSIM_SOURCES) || status=1; \
+	done; exit $$status
+
 # LATENCY
 LATENCY_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 LATENCY_LIMIT ?= 15
@@ -75,7 +89,7 @@ latency-case: $(SIM_CELLS)
 	done; exit $$status
 
 # Every case above must make its check fail.
-sim-cases: scan-shift-case x-sim-case latency-case
+sim-cases: scan-shift-case x-sim-case x-sim-rtl-case latency-case
 
 # Included anywhere in a makefile, this fragment leaves the default goal as it was.
 .DEFAULT_GOAL := $(sim_default_goal)

@@ -89,9 +89,16 @@ module reset_x_tb;
 
   // CONTROL OUTPUTS
   // Sampled on the falling edge of core_clk, half a cycle after the registers that drive them.
-  logic [27:0] control;
-  string       control_names [28];
-  int          unknown_count [28];
+  // The width comes from the port declarations above. Names are given in the order of the
+  // concatenation, and a name list that covers a different number of bits stops the run.
+  localparam int CONTROL_BITS = $bits({mreq_valid, mrsp_valid, reg_ack, tx_link_ready,
+                                       tx_retry_request, tx_credit_return, tx_retry_sequence,
+                                       tx_ack_sequence});
+
+  logic [CONTROL_BITS-1:0] control;
+  string       control_names [CONTROL_BITS];
+  int          unknown_count [CONTROL_BITS];
+  int          named_bits = CONTROL_BITS;
   int          checked_cycles = 0;
   bit          checking = 0;
   bit          read_done = 0;
@@ -100,25 +107,37 @@ module reset_x_tb;
   assign control = {mreq_valid, mrsp_valid, reg_ack, tx_link_ready, tx_retry_request,
                     tx_credit_return, tx_retry_sequence, tx_ack_sequence};
 
-  initial begin
-    control_names[27] = "mreq_valid";
-    control_names[26] = "mrsp_valid";
-    control_names[25] = "reg_ack";
-    control_names[24] = "tx_link_ready";
-    control_names[23] = "tx_retry_request";
-    for (int b = 0; b < 8; b++) begin
-      control_names[16 + b] = $sformatf("tx_credit_return[%0d]", b);
-      control_names[8 + b] = $sformatf("tx_retry_sequence[%0d]", b);
-      control_names[b] = $sformatf("tx_ack_sequence[%0d]", b);
+  task automatic name_port(input string name, input int width);
+    for (int b = width - 1; b >= 0; b--) begin
+      named_bits--;
+      if (width == 1)
+        control_names[named_bits] = name;
+      else
+        control_names[named_bits] = $sformatf("%s[%0d]", name, b);
     end
-    for (int b = 0; b < 28; b++)
+  endtask
+
+  initial begin
+    name_port("mreq_valid", $bits(mreq_valid));
+    name_port("mrsp_valid", $bits(mrsp_valid));
+    name_port("reg_ack", $bits(reg_ack));
+    name_port("tx_link_ready", $bits(tx_link_ready));
+    name_port("tx_retry_request", $bits(tx_retry_request));
+    name_port("tx_credit_return", $bits(tx_credit_return));
+    name_port("tx_retry_sequence", $bits(tx_retry_sequence));
+    name_port("tx_ack_sequence", $bits(tx_ack_sequence));
+    if (named_bits != 0) begin
+      $display("FAIL names given to %0d of %0d control bits", CONTROL_BITS - named_bits, CONTROL_BITS);
+      $fatal(1);
+    end
+    for (int b = 0; b < CONTROL_BITS; b++)
       unknown_count[b] = 0;
   end
 
   always @(negedge core_clk) begin
     if (checking) begin
       checked_cycles++;
-      for (int b = 0; b < 28; b++) begin
+      for (int b = 0; b < CONTROL_BITS; b++) begin
         if (control[b] !== 1'b0 && control[b] !== 1'b1) begin
           if (unknown_count[b] == 0)
             $display("FAIL %s is %b at %0.3f ns", control_names[b], control[b], $realtime);
@@ -183,7 +202,7 @@ module reset_x_tb;
     // RESULT
     $display("checked %0d core cycles, from the %0dth cycle of reset to %0d cycles after core_rst_n rose",
              checked_cycles, SETTLE_CYCLES + 1, RUN_CYCLES);
-    for (int b = 27; b >= 0; b--) begin
+    for (int b = CONTROL_BITS - 1; b >= 0; b--) begin
       if (unknown_count[b] != 0) begin
         $display("FAIL %s unknown in %0d cycles", control_names[b], unknown_count[b]);
         failures++;
@@ -207,7 +226,7 @@ module reset_x_tb;
       unknown_bits += (mreq_data[b] !== 1'b0 && mreq_data[b] !== 1'b1) + (mrsp_data[b] !== 1'b0 && mrsp_data[b] !== 1'b1);
     $display("not checked: %0d of 640 mesh data bits unknown at the end (valid low)", unknown_bits);
     if (failures == 0)
-      $display("X-SIM PASS: 28 control outputs known in every checked cycle");
+      $display("X-SIM PASS: %0d control output bits known in every checked cycle", CONTROL_BITS);
     else
       $display("X-SIM FAIL: %0d checks failed", failures);
     $finish;
