@@ -220,21 +220,27 @@ The register port is a four-phase handshake, asynchronous to ``core_clk``, so th
 any clock. Its pins have no setup or hold budget. Every path from an input pin to its first register,
 and from the last register to an output pin, is bounded to 600 ps inside the block instead.
 
-The requester must:
+The requester must keep these rules:
 
-1. Set ``reg_write``, ``reg_addr`` and ``reg_wdata`` no later than it raises ``reg_req``.
-2. Hold all three, and ``reg_req`` high, until it has seen ``reg_ack`` high.
-3. For a read, take ``reg_rdata`` only after it has seen ``reg_ack`` high, through its own
-   synchronizer. ``reg_rdata`` is loaded one core cycle before ``reg_ack`` rises and holds until the
-   next access.
-4. Lower ``reg_req``, and start the next request only after it has seen ``reg_ack`` low.
+1. A request, the first after power-up included, starts only while ``reg_ack`` is low.
+2. ``reg_write``, ``reg_addr`` and ``reg_wdata`` are set no later than ``reg_req`` rises.
+3. All three, and ``reg_req`` high, are held until the requester has seen ``reg_ack`` high.
+4. For a read, ``reg_rdata`` is taken only after ``reg_ack`` has been seen high, through the
+   requester's own synchronizer. ``reg_rdata`` is loaded one core cycle before ``reg_ack`` rises and
+   holds until the next access.
+5. ``reg_req`` is then lowered.
 
 Inside the block ``reg_req`` passes a two-flop synchronizer, and address, direction and data are sampled
 on the second core edge after the request is first captured, by which time the 600 ps bound has let them
 settle. ``reg_ack`` rises two core cycles after that sample, and a write has taken effect in the cycle
 before. ``reg_ack`` therefore rises four to five core cycles after ``reg_req`` rises at the pin, and
-falls two to three core cycles after ``reg_req`` falls, plus the pin delays. A request raised during core
-reset is held off and served after the reset ends.
+falls two to three core cycles after ``reg_req`` falls, plus the pin delays.
+
+The handshake holds across a core reset, and the requester keeps to the same rules through it. A
+request not yet acknowledged is held off and made after the reset with the pins held for it, and an
+answered request keeps ``reg_ack`` high until the block sees ``reg_req`` low and is not made again. At
+power-up ``reg_ack`` is unknown until the first ``core_clk`` edge at which the block sees ``reg_req``
+low. The cni_rx interface gives each phase under Register port.
 
 Scan
 ~~~~
@@ -261,7 +267,8 @@ Eight chains, each in one clock domain, so no chain needs a lockup latch:
      - 3,661 in chains 4 to 6, 3,660 in chain 7
      - release-3
 
-Every flop is a scan flop except the twelve reset synchronizer cells, which stay out of the chains.
+Every flop is a scan flop except the twelve reset synchronizer cells and the four lane reset flops (with an
+asynchronous set), which stay out of the chains.
 ASAP7's scan flop has only an inverted output, so a chain inverts once for each flop. Chains 0 to 6 are
 of odd length and invert, and chain 7 does not. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it.
 The lengths were traced on the final netlist of release-3 (17,599 scan flops, all on a chain) by ``make
@@ -464,8 +471,9 @@ Resets
 ------
 
 Each reset is active low, asserts asynchronously and releases through its own reset synchronizer (two
-DFFASRHQNx1 cells) into its domain, whose flops all use a synchronous reset. The raw reset pins are
-bounded to 600 ps to their synchronizers.
+DFFASRHQNx1 cells) into its domain, whose flops all use a synchronous reset. The one exception is each
+lane's reset level, which is set at the assertion of ``rx_rst_nN`` so that the core sees a lane reset
+whether or not the lane clock runs. The raw reset pins are bounded to 600 ps to their synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -478,8 +486,9 @@ bounded to 600 ps to their synchronizers.
      - Clears the queues, tracker, data buffer state, credits, sequence and registers, and starts a flush
        of every lane buffer. The core leaves reset two core cycles after release, whatever the lanes do.
        A lane stays out of alignment until its own domain acknowledges the flush
-     - ``mreq_valid``, ``mrsp_valid``, ``reg_ack``, ``tx_credit_return``, ``tx_retry_request`` and
-       ``tx_link_ready`` low. No mesh ``ready`` and no ``reg_req`` is taken
+     - ``mreq_valid`` and ``mrsp_valid`` low at once. ``tx_credit_return``, ``tx_retry_request`` and
+       ``tx_link_ready`` low from the first ``core_clk`` edge. ``reg_ack`` as under Register port. No
+       mesh ``ready`` is taken, and a request on ``reg_req`` is held off
    * - ``rx_rst_nN``
      - Lane N stops writing and drops its words. The core drops alignment on every lane, discards any
        partial flit, flushes lane N and asks for a retry of the expected sequence unless one is

@@ -59,8 +59,8 @@ The transmitter sends one flit in one lane cycle on all four lanes. Logical lane
 [64n+63:64n]. The LANE_MAP register says which physical lane supplies each logical lane.
 
 Every 512 lane cycles the transmitter sends an alignment marker on all four lanes in the same lane cycle,
-in place of a flit. The marker is the unscrambled word ``64'hA5C3_0F96_5A3C_F069``. The receiver does not
-depend on the interval, only on the markers of the four lanes coinciding.
+in place of a flit. The marker is the unscrambled word ``64'hA5C3_0F96_5A3C_F069``. The receiver needs
+markers at least 128 lane cycles apart to realign.
 
 Every other lane word is scrambled. Logical lane n has a 58-bit additive scrambler S. For each lane word,
 64 keystream bits are produced in order, and keystream bit i is XORed into word bit i. One step produces
@@ -92,7 +92,8 @@ computed over flit bit 239 first down to bit 0.
      - Body
    * - Header
      - [235:108] 128-bit header. [107:64] reserved, zero. For a data message, [31:0] are line bytes 28 to 31
-       and [63:32] are line bytes 60 to 63.
+       and [63:32] are line bytes 60 to 63, byte 28+i at bits [8i+7:8i] and byte 60+i at bits
+       [32+8i+7:32+8i].
    * - Data half 0
      - [235:224] transaction ID. [223:0] line bytes 0 to 27, byte i at bits [8i+7:8i].
    * - Data half 1
@@ -186,7 +187,8 @@ Mesh ports (north)
      - Requests and snoops, one beat a message.
    * - ``mrsp_valid``, ``mrsp_ready``, ``mrsp_data[319:0]``
      - out, in, out
-     - Responses. A data message is three beats (header, half 0, half 1) in consecutive transfers.
+     - Responses. A data message is three beats (header, half 0, half 1) in consecutive transfers, with
+       valid held high from the header beat to the last beat.
 
 A beat transfers on a rising edge of ``core_clk`` with valid and ready both high. Once valid is high,
 valid and data hold until the transfer. Input and output delays are 470 ps.
@@ -214,9 +216,10 @@ valid and data hold until the transfer. Input and output delays are 470 ps.
 
 Within one class and network, messages leave in arrival order. ``mreq`` takes turns round robin among
 the four queues (request network 0 and 1, snoop network 0 and 1) that have a header waiting. ``mrsp``
-takes turns between the two response networks. A data message whose line is not yet complete waits at
-the head of its network's queue, and the other network may go ahead. Requests never block responses,
-which have their own port.
+takes turns between the two response networks. Turns are taken as headers leave their queues for the
+port, which holds up to four messages on ``mreq`` and six on ``mrsp``. A data message whose line is not
+yet complete waits at the head of its network's queue. A data message also waits for read staging, and
+the other network may go ahead meanwhile. Requests never block responses, which have their own port.
 
 Transmit-block port (west)
 --------------------------
@@ -313,13 +316,37 @@ Register port (east)
 
 The handshake has four phases. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then
 raises ``reg_req``, holding all three until ``reg_ack`` rises. The block makes the access and raises
-``reg_ack``. The requester lowers ``reg_req`` and the block then lowers ``reg_ack``. A new request may
-start once ``reg_ack`` is low. A write takes effect in the core cycle before ``reg_ack`` rises. Its order
-against traffic in that cycle is free, except as the credit table above states. Reads of an unmapped
-address return zero and writes to one are ignored.
+``reg_ack``. The requester lowers ``reg_req`` and the block then lowers ``reg_ack``. A request, the first
+after power-up included, starts only while ``reg_ack`` is low. A write takes effect in the core cycle
+before ``reg_ack`` rises. Its order against traffic in that cycle is free, except as the credit table
+above states. Reads of an unmapped address return zero and writes to one are ignored.
+
+A core reset acts on the handshake according to its phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase at the reset
+     - Outcome
+   * - ``reg_req`` raised and not yet answered, or raised during the reset
+     - The request is held off and made after the reset with the pins held for it. An access begun
+       before the reset is made again, its first effect having been cleared by the reset.
+   * - Answered, ``reg_req`` still high
+     - ``reg_ack`` stays high while ``reg_req`` stays high and falls only once the block has seen
+       ``reg_req`` low. The request is not made again.
+   * - ``reg_req`` lowered, ``reg_ack`` still high
+     - ``reg_ack`` falls at the first ``core_clk`` edge at which the block sees ``reg_req`` low (the
+       synchronizer takes two edges).
+   * - Idle
+     - ``reg_ack`` stays low.
+
+At power-up, before ``core_clk`` runs, ``reg_ack`` shows its start state (unknown). It goes low at the
+first ``core_clk`` edge at which the block sees ``reg_req`` low.
 
 Registers
 ~~~~~~~~~
+
+Bits outside the fields read 0 and are ignored on writes.
 
 .. list-table::
    :header-rows: 1
@@ -338,15 +365,19 @@ Registers
      - LINK_STATUS
      - RO
      - 
-     - [0] ``tx_link_ready``. [1] lanes aligned. [2] retry outstanding. [6:3] lane flush in progress,
-       one bit a lane. [15:8] expected sequence E. [22:16] open data messages in the tracker (0 to 64).
+     - [0] ``tx_link_ready``. [1] lanes aligned. [2] retry outstanding, also while the link is down and
+       until the first replay start after a rise. [6:3] lane flush in progress, one bit a lane. [15:8]
+       expected sequence E. [22:16] open data messages in the tracker (0 to 64).
    * - 0x0008
      - ERROR
      - RW1C
      - 0x0
      - Sticky, cleared by writing 1. [0] register write refused. [1] data header with the tracker full,
        dropped. [2] data flit matching no open message, dropped. [3] lane overflow. [4] alignment lost.
-       [5] header of invalid class, dropped. [6] bad CRC or invalid kind seen.
+       [5] header of invalid class, dropped. [6] bad CRC or invalid kind seen. [3] is set by an overflow
+       while aligned. A restart of the marker search sets none. A lane reset or a marker missing on some
+       lanes sets [4] and may set [3]. A marker missing on every lane sets [6]. [6] is set by every bad
+       flit, in drop state too.
    * - 0x000C
      - LANE_MAP
      - RW
@@ -391,8 +422,9 @@ A refused write leaves the register as it was and sets ERROR[0]. It is still ack
    * - LANE_MAP
      - LINK_CONTROL.enable is 1
    * - REQ_SPLIT, SNP_SPLIT, RSP_SPLIT
-     - The value exceeds 128, either region of that queue holds an entry, either network's W is not zero,
-       or either network's limit exceeds its new region
+     - The value exceeds 128, either region of that queue holds a header not yet moved to its mesh port
+       (the port holds up to four headers on ``mreq`` and six on ``mrsp``), either network's W is not
+       zero, or either network's limit exceeds its new region
    * - CREDIT_LIMIT, queue types
      - The new limit exceeds the region of its class and network
    * - CREDIT_LIMIT, data line
@@ -402,15 +434,17 @@ Link enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Writing LINK_CONTROL.enable = 0 lowers ``tx_link_ready`` at once. While the link is down every flit is
-ignored, open data messages are discarded with their tracker entries and line slots, and a response
-header whose line can no longer complete is discarded when it reaches the head of its queue. Complete
-messages drain to the mesh ports as usual. After enable returns to 1, ``tx_link_ready`` rises only once
-every header queue, the tracker, the data buffer and the output buffers are empty, and no earlier than
-512 core cycles after it fell. The same minimum low time of 512 cycles applies after core reset. It is
-longer than a round trip through the transmit block and the return link, so no replay start sent in the
-last link-up period can reach the receiver after the rise. The receiver then
-expects a replay start with R = 0, asks for it again after the retry time-out, and returns every limit
-as credits.
+ignored. A message whose flits all count before the final E drains to the mesh ports as usual. Every
+other is discarded. Its tracker entry and line slot are freed, and its response header is discarded when
+it reaches the head of its queue.
+
+After enable returns to 1, ``tx_link_ready`` rises only once every header queue, the tracker, the data
+buffer and the output buffers are empty, and no earlier than 512 core cycles after it fell.
+``tx_link_ready`` rises within two cycles once these conditions hold. The same minimum low time of 512
+cycles applies after core reset. It is longer than a round trip through the transmit block and the
+return link, so no replay start sent in the last link-up period can reach the receiver after the rise.
+The receiver then expects a replay start with R = 0 and returns every limit as credits. No retry request
+is pulsed at the rise. The first comes 512 cycles after it unless the replay start has been taken.
 
 Resets
 ------
@@ -421,14 +455,16 @@ Resets
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Clears queues, tracker, data buffer state, credits, sequence and registers. Lowers
-       ``tx_link_ready``. Holds ``mreq_valid``, ``mrsp_valid``, ``reg_ack``, ``tx_credit_return`` and
-       ``tx_retry_request`` low and takes no transfer. Starts a flush of each lane buffer. The core leaves
-       reset on its own, whatever the lanes do. Each lane stays out of alignment until its flush is
-       acknowledged by that lane's domain.
+     - Clears queues, tracker, data buffer state, credits, sequence and registers. ``mreq_valid`` and
+       ``mrsp_valid`` go low at once. ``tx_credit_return``, ``tx_retry_request`` and ``tx_link_ready`` go
+       low at the first ``core_clk`` edge of the reset. ``reg_ack`` behaves as given under Register port.
+       No transfer is taken. Starts a flush of each lane buffer. The core leaves reset on its own,
+       whatever the lanes do. Each lane stays out of alignment until its flush is acknowledged by that
+       lane's domain.
    * - ``rx_rst_nN``
-     - Flushes lane N's buffer and drops its words. The core loses alignment on every lane, discards any
-       partial flit, and recovers by realignment and replay. Queued messages and credits are not touched.
+     - Flushes lane N's buffer and drops its words. The core sees the lane reset from its assertion,
+       whether or not ``rx_clkN`` runs. It loses alignment on every lane, discards any partial flit, and
+       recovers by realignment and replay. Queued messages and credits are not touched.
 
 A flush holds both sides of the lane buffer at pointer zero until each side has seen the other released
 through its synchronizer, so no stale word reaches a flit. An access on any port in the first cycle after

@@ -301,10 +301,11 @@ least 3 x 0.9997 ns) after that word.
 - In legal operation the distance is at most S + 2. It can reach S + 3 when the pointer flight times of
   two lanes differ by more than about 40 ps (the 59 ps by which a lane period exceeds a core period, less
   setup), because the lanes' pointers are then sampled up to one core period plus that difference apart.
-- At four lane cycles the distance is at most 7, below the threshold, so the check never fires on the skew
-  that we must tolerate. The lane-side testbenches reached at most 7 (S + 2) in legal runs. At five it
-  can fire unless the four write-pointer buses have matched flight times, which identical lane regions
-  give and the Gray bus script reports. The figure we guarantee at depth 10 is four lane cycles.
+- At four lane cycles the distance is at most 7 once the buffers have drained after a realignment, below
+  the threshold, so the check never fires on the skew that we must tolerate. The lane-side testbenches
+  reached at most 7 (S + 2) in legal runs. At five it can fire unless the four write-pointer buses have
+  matched flight times, which identical lane regions give and the Gray bus script reports. The figure we
+  guarantee at depth 10 is four lane cycles.
 - During the marker search a lane that has found its marker holds it in its read register until every
   lane has one. A distance of ``ELASTIC_DEPTH`` - 2 while it waits restarts the search.
 
@@ -369,11 +370,12 @@ Lowered and raised limits
 Split changes
 ~~~~~~~~~~~~~
 
-A split write moves both region bases of one queue, so it is taken only while both regions are empty,
-W is zero on both networks and neither limit exceeds its new region. Then count + in flight = L - P
-<= new region, and headers still on the link fit the new region. Headers already in the
-``link_control`` output register and the steering and write stages count as occupied, because their
-write addresses were taken from the old pointers.
+A split write moves both region bases of one queue, so it is taken only while neither region holds a
+header not yet moved to its mesh port, W is zero on both networks and neither limit exceeds its new
+region. Headers held in the mesh port stay occupied until their header beat is transferred, so
+count + in flight <= L - P <= new region, and headers still on the link fit the new region. Headers
+already in the ``link_control`` output register and the steering and write stages count as occupied,
+because their write addresses were taken from the old pointers.
 
 The last condition answers the second review's case of a split moved from 64 to 32 with empty regions
 and a limit of 64, which left 64 credits for 32 entries.
@@ -390,9 +392,13 @@ Link restart
 ~~~~~~~~~~~~
 
 - While ``tx_link_ready`` is low every flit is ignored, ``tx_credit_return`` stays low, and P and W stay
-  at zero. Data flits already in the pipeline are dropped at steering. A data header that reaches
-  steering gets no tracker entry and is discarded at the head of its queue. Open data messages free their tracker
-  entries and line slots in the first low cycle. Complete messages drain.
+  at zero. A message whose flits all count before the final E drains, and every other is discarded.
+- A data flit taken in the last cycle with ``tx_link_ready`` high is matched in the first low cycle and
+  completes its line one cycle later. The response queue waits for that before it discards an incomplete
+  head. A data header taken in that last cycle gets no tracker entry and is discarded at the head of its
+  queue.
+- Open data messages free their tracker entries at the end of the first low cycle, and their line slots
+  when their headers are discarded at the head of the response queue.
 - ``tx_link_ready`` rises only when ``LINK_CONTROL.enable`` is 1 and every queue, the queue write
   register, the tracker, the data buffer, the output buffers and the pipeline are empty. At the rise
   count, in flight and occupied are all zero, P = L and W = 0, so the invariant starts true.
@@ -532,7 +538,8 @@ replay from R = E that the cni_rx interface asks for.
 E leaves on ``tx_ack_sequence`` from the ``link_control`` output register, 7.13 to 8.13 core cycles
 (at most 7.7 ns) after the flit's last lane pin. The window allows full rate while the whole
 acknowledgement round trip, through the transmit block and the return link, stays under about 127 ns.
-In the first cycle with ``tx_link_ready`` low, ``tx_ack_sequence`` still shows the final E.
+In the first cycle with ``tx_link_ready`` low, ``tx_ack_sequence`` still shows the final E, and 0 from the
+next cycle until the link is up again.
 
 Both Murphi models of ``make model`` pass: link_replay (4,200,160 states, about 100 s) and
 receive_pipeline (10,176,724 states, about 115 s). Each catches its planted faults. The rules in this
@@ -543,7 +550,8 @@ Resets
 
 Each reset is asserted asynchronously and released through its own ``reset_sync``. Inside a domain all
 flops use a synchronous reset from that synchronizer, because no ASAP7 scan flop has an asynchronous
-reset.
+reset. The one exception is each lane's reset level, which is set at the assertion of ``rx_rst_nN``
+(flush handshake below).
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +566,9 @@ reset.
        reset two core cycles after release, whatever the lanes do
      - Raises every lane's flush request and holds each one until that lane acknowledges. A lane still
        flushing (LINK_STATUS[6:3]) keeps the link from aligning, and nothing else waits for it
-     - ``mreq_valid``, ``mrsp_valid``, ``reg_ack``, ``tx_credit_return``, ``tx_retry_request`` and
-       ``tx_link_ready`` low. No mesh ``ready`` or ``reg_req`` is taken
+     - ``mreq_valid`` and ``mrsp_valid`` low at once. ``tx_credit_return``, ``tx_retry_request`` and
+       ``tx_link_ready`` low from the first ``core_clk`` edge. ``reg_ack`` as in the cni_rx interface,
+       "Register port". No mesh ``ready`` is taken, and a request on ``reg_req`` is held off
    * - ``rx_rst_nN``
      - Lane N stops writing and drops its words. Its write pointer is held, not cleared
      - The core drops alignment on every lane, discards any partial flit, flushes lane N and asks for a
@@ -569,7 +578,11 @@ reset.
 The lane flush is a four-phase handshake on two level signals, each through a two-flop synchronizer:
 
 1. The core raises the lane's flush request and stops using its write pointer. A core reset raises it
-   for every lane, and a lane reset seen through the lane's state synchronizer raises it for that lane.
+   for every lane, and a lane reset raises it for that lane. The lane sets its reset level at the
+   assertion of ``rx_rst_nN``, without an ``rx_clkN`` edge, and the core takes it through a
+   ``sync_bit``. The core therefore sees the lane reset from its assertion, whether or not the lane
+   clock runs. With the clock stopped at the reset, the flush still shows in LINK_STATUS[6:3], and the
+   core loses alignment through it (ERROR[4]) and asks for a retry, as with the clock running.
 2. Once out of reset and seeing the request, the lane stops writing, sets its write pointer to zero, and
    a cycle later raises its acknowledgement.
 3. On the acknowledgement the core sets its read pointer to zero and lowers the request.
@@ -588,10 +601,11 @@ leaves reset alone, the request waits as long as the lane needs, and only that l
 alignment stay inactive, which LINK_STATUS shows and test=paused_clock covers.
 
 After a core reset ``LINK_CONTROL.enable`` is 1, and the block is empty, so ``tx_link_ready`` rises once
-its minimum low time of 512 cycles has passed. Every limit is then returned at one pulse a cycle per type, and the receiver waits for a
-replay start with R = 0, repeating its request every 512 cycles until the lanes align. After a lane
-reset the lane rejoins at the next marker and the replay rule recovers what was lost. A request on any
-port in the first cycle after a reset ends is taken as in any other cycle.
+its minimum low time of 512 cycles has passed. Every limit is then returned at one pulse a cycle per
+type, and the receiver waits for a replay start with R = 0. It asks for one 512 cycles after the rise and
+every 512 cycles after that until one is taken. After a lane reset the lane rejoins at the next marker
+and the replay rule recovers what was lost. A request on any port in the first cycle after a reset ends
+is taken as in any other cycle.
 
 Clocks and crossings
 --------------------
@@ -616,10 +630,9 @@ Clocks and crossings
        flops a lane at depth 10
 
 Setup uncertainty is 28 ps on ``core_clk`` and 30 ps on each rx clock, hold uncertainty 8 ps. Each
-domain's tree has at most 80 ps of skew and 350 ps of insertion. Port registers are clocked within
-30 ps of their domain's mean arrival, so the mesh and ``tx_`` registers get their own branch. The lane
-capture flops get a short local branch, because lane inputs are timed at the pin (40 ps minimum input
-delay) and a long branch would cost hold buffers.
+domain's tree has at most 80 ps of skew and 350 ps of insertion. Every register, port registers and lane
+capture flops included, hangs on the same leaf, branch and trunk structure. Port registers are held
+within the port skew about their domain's mean arrival (47.05 ps on ``core_clk``).
 
 Clock tree
 ~~~~~~~~~~
@@ -627,12 +640,12 @@ Clock tree
 Every clock is built by our own script (``flow/clock_trunk.tcl``), and the tree builder builds
 nothing. The structure is the same for gated and free registers:
 
-- Leaf drivers. Each clock gate is split into copies of at most 24 registers lying within 40 um
+- Leaf drivers. Each clock gate is split into copies of at most 24 registers spanning at most 24 um
   (``flow/gate_clones.tcl``), each placed at the centre of its registers and sharing the gate's clock,
   enable and test enable. Free registers are grouped by location the same way, and each group gets a
   clock buffer at its centre. Each SRAM clock pin gets a BUFx12 beside it. Gate copies and
   leaf buffers are sized from a short list (ICGx3 to ICGx8DC, BUFx4f to BUFx16f) to a delay of 45 ps
-  under 75 ps of slew at SS, so that gated and free registers see the same leaf delay.
+  under 50 ps of slew at SS, so that gated and free registers see the same leaf delay.
 - Branch buffers (BUFx16f), each over at most eight leaf drivers grouped by location.
 - ``core_clk``'s trunk is an X-tree of BUFx24 from a buffer at the core's centre, which the port drives
   directly. Each of its three levels has a buffer at the centre of each quarter that holds sinks, so the
@@ -711,7 +724,8 @@ Scan
 ----
 
 Every flop is a scan flop except the twelve reset synchronizer cells (two synchronizers on ``core_rst_n``,
-one a lane), which stay out of the chains and are bypassed by ``scan_mode`` so that the tester drives the
+one a lane) and the four lane reset flops, which have an asynchronous set that no ASAP7 scan flop offers.
+They stay out of the chains, and ``scan_mode`` bypasses the synchronizers so that the tester drives the
 resets. Each chain holds one clock domain, so no
 chain needs a lockup latch.
 
@@ -1020,3 +1034,15 @@ Changes after the freeze:
   ``limit_write`` masks them in the RTL, the credit control's adder in the netlist of the skid form let
   their unknown value through once a balance counted down to zero. The reset X simulation failed with
   ``tx_credit_return[6]`` unknown at 629.8 ns.
+- The response queue waits one more cycle after the link goes down before it discards an incomplete
+  head. Reason: a data flit taken in the last cycle up is matched in the first cycle down, and its line
+  completes a cycle later, so a message whose flits all counted before the final E was discarded
+  (testbench test ``disable_last_flit``).
+- A core reset keeps ``reg_ack`` high while ``reg_req`` stays high, instead of clearing it. Reason: the
+  register port cleared ``reg_ack`` but kept the synchronized request, so it made an answered request
+  again after the reset, from pins that the requester had already changed for its next access
+  (testbench test ``reset_answered``).
+- The lane's reset level is set asynchronously by its reset synchronizer, on a flop with an
+  asynchronous set that stays out of the scan chains. Reason: it was set only at an ``rx_clk`` edge, so a
+  lane reset asserted as the lane clock stopped was not seen by the core, which lost alignment through
+  the other lanes' overflow instead of the lane's flush (testbench test ``lane_reset_stopped``).
