@@ -239,4 +239,26 @@ estimate_parasitics -global_routing
 split_and_route 2 $displacement
 check_placement -verbose
 
+# LAST PASS
+# The leaf resize moves clock arrivals after the hold repair, and a split
+# buffer can still see a slow input where the driver is weak. In run
+# release-6's first pass the stage ended at hold -38.3 ps on a scan input
+# (+1.2 ps after the hold repair) and 14 slew violators, the worst 393 ps at
+# a round 2 split buffer's input. One more electrical, hold and setup repair
+# on these routes, then a last split round, close what the second round left.
+timed "last repair_design" repair_design -slew_margin $::env(GRT_SLEW_MARGIN) \
+  -cap_margin $::env(GRT_CAP_MARGIN) -verbose
+timed "last hold repair" repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) \
+  -setup_margin $::env(GRT_SETUP_MARGIN) -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT) \
+  -max_passes $::env(GRT_HOLD_PASSES) -verbose
+timed "last setup repair" repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) \
+  -max_passes $::env(GRT_SETUP_PASSES) -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_last.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+split_and_route 3 $displacement
+check_placement -verbose
+
 grt_figures "after"
