@@ -3,12 +3,13 @@ Runs
 
 Function runs on the RTL are recorded apart: :doc:`function-1` (bench and mutants), :doc:`function-2`
 (coverage and survivor tests), :doc:`function-3` (the frozen RTL), :doc:`function-4` (the data
-buffer change after the freeze) and :doc:`function-5` (the mesh port, register port and limit write
-changes after signoff-4).
+buffer change after the freeze), :doc:`function-5` (the mesh port, register port and limit write
+changes after signoff-4) and :doc:`function-6` (the link disable, register port and lane reset repairs,
+and the four-state reset check over 29 bits).
 
 Runs up to route-3 are on the frozen RTL of commit ``e1aff3b``. Route-4 to signoff-4, and function-4,
 are on the data buffer change (commit ``5b91c8b``). Function-5, route-8 and cts-6's trial h are on the
-RTL of commit ``c94f3c7``.
+RTL of commit ``c94f3c7``. Function-6 and release-6 are on the RTL of commit ``5fc3802``.
 
 Two checks were also run alone on commit ``8aadd75``, whose RTL and testbench are those of function-5,
 for the README's figures. The testbench's ``+test=skew`` with ``+verbose`` (Verilator 5.046, one thread)
