@@ -427,7 +427,13 @@ status gives the run that shows the fix, or what is still open.
        ``3f27237``) stopped every later repair of the stage (EST-0104) and were replaced by
        insert_buffer. In release-5 the two rounds split 84 and 8 nets, the second again the head
        select nets (up to 479.8 ps before it), and the global routes after their repair held no
-       slew or capacitance violator, with setup -0.8 ps.
+       slew or capacitance violator, with setup -0.8 ps. In release-6 (the repaired RTL) a last
+       electrical, hold and setup repair and a third split round follow the second round (commit
+       ``a87de8c``), and the stage still ended with 9 slew violators at SS on two gate enable nets of
+       the response queue (up to 544.7 ps). No net there read over 270 ps before the third round.
+       Its incremental route moved them onto longer paths through the queue's hot spot near
+       (118, 25) um, where four gcells are one track over.
      - release-4 (sign-off's electrical check, own reading of the global routes); the split on
-       release-4's database with fresh global routes; release-5's global-route stage
-     - fixed on the global routes; open until sign-off's electrical check passes on release-5
+       release-4's database with fresh global routes; release-5's and release-6's global-route stages
+     - open: each incremental route in the response queue's hot spot can push nets that the repairs
+       left under the bound over it, which three forms of the repair have not closed

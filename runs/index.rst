@@ -380,6 +380,19 @@ count unless the row says sign-off.
      - 53 after nine iterations (46,973, 11,352, 10,133, 1,190, 272, 129, 73, 53, 53); not finished
      - 0 slew and 0 capacitance violators at SS on the global routes
      - :doc:`release-5`
+   * - release-6
+     - the repaired RTL of function-6 (``5fc3802``) with a last repair pass and a third split round at
+       the end of the global-route repair (``a87de8c``), from an empty build folder; a first
+       global-route stage without the pass ended at -18.1 ps, hold -38.3 ps and 14 slew violators
+     - detailed routing, not finished when recorded
+     - -9.4 after the global-route repair
+     - -9.4 after the global-route repair
+     - +5.4 at FF after the global-route repair
+     - none in the final congestion report
+     - 1 (an M2 short) from iteration 21 on (47,865, 12,337, 11,058, 1,460, 566, 412, 307, 258, 166,
+       142, 106, 79, 45, 45, 12, 12, 2, then 1)
+     - 9 slew violators at SS on two response queue nets on the global routes
+     - :doc:`release-6`
 
 Build and CI times
 ------------------
@@ -397,6 +410,12 @@ design 25 minutes, its repair and the tree 8, the tree repair 47 (to 16:46), the
 16:46 to 17:33, stopped in detailed routing at 17:41; the second global-route stage 18:10 to 19:13
 (1 h 1 min on 8 threads) ; detailed routing from 19:13 on 14 threads, in its stubborn-tile
 iteration at 20:50, when it was stopped.
+
+Release-6 started at 04:24 from an empty build folder on a new machine: synthesis to the placed design
+20 minutes (synthesis 2 min 23 s, global placement 10 min), the tree 2, the tree repair 37 (to 05:22),
+the first global-route stage 05:22 to 06:00, stopped in detailed routing at 06:05; the second
+global-route stage 06:06 to 06:41 (34 min on 8 threads); detailed routing from 06:41 on 14 threads, 1
+violation from its iteration 21 (between 08:11 and 08:17) on.
 
 Release-4 (commit ``382221e``) ran from 08:09 to about 12:50 on this machine, starting at the placed
 design's repair: the global-route stage ended at about 10:22, detailed routing took 1 h 21.5 min on

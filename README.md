@@ -20,21 +20,21 @@ every run that decided something.
 
 ## Targets and results
 
-The layout rows come from release-4, the latest whole run (`make global-route` and `make signoff
+The function rows come from function-6 on the repaired RTL (commit `5fc3802`) unless another run is
+named. The layout rows come from release-4, the latest whole run (`make global-route` and `make signoff
 SIGNOFF_ARGS=--record` at commit `382221e`, on release-4's build folder with synthesis to global
-placement up to date by their stamps), and its `make targets`. The function
-rows come from the same run's sign-off unless another run is named. Timing figures rest on the
-typical-only SRAM models and are estimates.
+placement up to date by their stamps), and its `make targets`, on the RTL before the repairs. Timing
+figures rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | release-4 | `382221e` |
-| Testbench runs | all pass | 17 of 17 | release-4 | `382221e` |
-| Line and branch coverage | 90% | 100% (657 of 657, 300 of 300) | release-4 | `382221e` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release-4 | `382221e` |
-| Lane-to-lane skew at +/-300 ppm | 4 lane cycles | passes at 4 (bench `+test=skew`, see Demonstrations) | release-4 | `382221e` |
-| Lane pin to header queue write | at most 15 core cycles | passes (`LATENCY PASS limit 15`); 9 to 10 cycles, 10.08 with the pin phase in the run alone | release-4, `make latency` alone | `382221e`, `8aadd75` |
-| Control outputs after reset, four-state | none unknown | pass, 28 control outputs | release-4 (`make x-sim`) | `382221e` |
+| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | function-6 | `5fc3802` |
+| Testbench runs | all pass | 18 of 18 (11 runs) | function-6 | `5fc3802` |
+| Line and branch coverage | 90% | 100% (668 of 668, 306 of 306) | function-6 | `5fc3802` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | function-6 | `5fc3802` |
+| Lane-to-lane skew at +/-300 ppm | 4 lane cycles | passes at 4 (bench `+test=skew`, see Demonstrations) | function-6 | `5fc3802` |
+| Lane pin to header queue write | at most 15 core cycles | passes (`LATENCY PASS limit 15`); 9 to 10 cycles, 10.08 with the pin phase | `make latency` alone | `5fc3802` |
+| Control outputs after reset, four-state | none unknown | pass, 29 control output bits (8 outputs) on the synthesized netlist and on the RTL | function-6 (`make x-sim`, `make x-sim-rtl`) | `e2ebf8b` |
 | Murphi models | no error, under 5 min each | pass, 4,200,160 and 10,176,724 states | `make model` | `a0622c3` |
 | Synthesized size | 42,000 cells planned (estimate) | 57,732 cells, `ELASTIC_DEPTH` = 10 | release-4 | `382221e` |
 | Starting utilization | 52% | 52.59% of the 274.32 x 123.12 um core | function-5 (floorplan check) | `bccde27` |
@@ -64,35 +64,37 @@ typical-only SRAM models and are estimates.
 
 ## Status
 
-**The design is not signed off, and release 1.0 has not been cut.** The latest whole sign-off run is
-release-4 (runs/release-4.rst, commit `382221e`). Every timing item of sign-off passes in both modes at
-SS, TT and FF (setup +0.1 ps, hold +3.2 ps), and the clock slew and port skew pass. Its verdict was
-`SIGNOFF FAIL` because the pending rows for slack and clocks, written for release-3, no longer covered a
-miss. Those rows are gone from `signoff/pending`, and sign-off's slack, clocks and electrical checks alone
-(`--only`) on the same build then gave the result quoted in the run record. The electrical check stays
-open, and `make targets` leaves `core_clk`'s insertion and skew at SS open. No release bars ran on
-release-4.
+**The design is not signed off, and release 1.0 has not been cut.** Three faults of the RTL were found at
+the ports and repaired (function-6, runs/function-6.rst, commit `5fc3802`): a complete data message lost
+when half 1 was taken in the last cycle before a link disable, a register access made again after a
+core reset, and a lane reset not seen by the core while its lane clock was stopped. The testbench has a
+test for each that fails on the earlier RTL, and bench, coverage, mutants, the four-state reset check
+and the latency check pass on the repaired RTL. The four-state reset check had judged only 28 of its
+29 control bits, leaving `mreq_valid` out (function-6); it now checks all 29.
 
-Release-5 (runs/release-5.rst, commit `86bb0a4`) is the run from an empty build folder with the fix for
-the electrical miss: nets with a load over 260 ps at SS on the global routes are split by a buffer
-(design review, closure row 17). On its global routes after their repair it reads setup -0.8 ps, hold
--5.0 ps at FF and no slew or capacitance violator (release-4: -8.4 ps and 10 slew violators).
-Its detailed route stood at 53 violations after its two guide-tile iterations (release-4 went from 25 to 0 in its
-stubborn-tile pass) when it was stopped at 20:50; the flavour swap, the final stage,
-sign-off and `make targets` have not run on release-5, so every layout row below is still release-4's.
+The layout of the repaired RTL is release-6 (runs/release-6.rst), built from an empty build folder with
+the flow of commit `a87de8c`. Its global routes after their repair read setup -9.4 ps, hold +5.4 ps and 9 slew violators at SS on two
+response queue nets, with no overflow. Its detailed route came down to one M2 short by its iteration 21
+and had not finished when this record was written, so the flavour swap, the final stage, sign-off and
+`make targets` have not run on it.
+
+The latest whole sign-off run is release-4 (runs/release-4.rst, commit `382221e`), on the RTL before
+the repairs. Every timing item of sign-off passed there in both modes at SS, TT and FF (setup +0.1 ps,
+hold +3.2 ps), with the electrical check and `core_clk`'s insertion and skew at SS open. The layout rows
+of the table above are release-4's and are not true of the repaired RTL until release-6 is signed off.
+Release-5 (runs/release-5.rst), the earlier RTL with the slow-net split, stopped in detailed routing.
 
 | Open item | Best figure | Cause | Next step |
 |---|---|---|---|
-| Slew at SS, TT and FF | 12 pins at SS, worst 0.406 ns (0.32 allowed), 8 at TT, 6 at FF (release-4, sign-off); 0 on release-5's global routes | two BUFx3 placement buffer nets of the response queue's head select, ten pins each over about 32 x 20 um, whose far pins broke the limit on the global routes, where repair_design judges by its own Steiner estimate (design review, closure row 17) | sign-off of release-5, then the pending row goes if the check passes |
-| `core_clk` insertion and skew at SS | 363.6 and 82.0 ps (350 and 80); FF passes | X-tree stages and delay buffers ahead of early branches | listed miss after three trunk forms (cts-5, cts-6); a two-level X-tree read 18.8 ps later at the tree step (release-4) |
-| Sign-off from an empty build folder with `--record`, and the release bars | release-5 built from an empty folder up to its final stage | the sign-off stage and `make release` did not fit in the time left | `make signoff SIGNOFF_ARGS=--record` and `make targets` on release-5's build, then `make release` |
+| Layout and sign-off of the repaired RTL | release-6 to detailed routing (see above) | the run from an empty build folder needs about five hours with sign-off | finish release-6 (`make signoff SIGNOFF_ARGS=--record` continues from its stamps), then `make targets`, `make handoff`, `make port-timing` and `make release` |
+| Slew at SS, TT and FF | 12 pins at SS, worst 0.406 ns (0.32 allowed), 8 at TT, 6 at FF (release-4, sign-off); 9 pins on two nets at SS on release-6's global routes, worst 544.7 ps | response queue nets that the repairs leave under the bound are moved onto longer paths by the next incremental route through the queue's hot spot near (118, 25) um, where four gcells are one track over (design review, closure row 17) | a repair bound below the limit for the queue's nets, or less cell density in the hot spot, judged at the global route; release-6's sign-off gives the routed figure |
+| `core_clk` insertion and skew at SS | 363.6 and 82.0 ps (350 and 80); FF passes (release-4) | X-tree stages and delay buffers ahead of early branches | listed miss after three trunk forms (cts-5, cts-6); a two-level X-tree read 18.8 ps later at the tree step (release-4) |
 
 Closed since release-3: setup (the fanout trees of `flow/fanout_trees.tcl` replaced the nine-buffer
 chain to the tracker's match, design review closure row 16) and clock slew (larger leaves, sized again
-on the global routes, row 13). Hold, port skew, routing, DRC, LVS, IR drop, power, bench, coverage,
-mutants, gate simulation, scan shift, X simulation, latency, the hand-off views with their checks and
-every other target pass. The integration notes give release-3's figures, except the pin order, which is
-release-4's (the same rows). CI (`.ci/run`) took 1,766 s on a clean clone of the last landed state.
+on the global routes, row 13). On release-4, hold, port skew, routing, DRC, LVS, IR drop, power, gate
+simulation, scan shift, the hand-off views with their checks and every other layout target pass. The integration notes give release-3's figures, except the pin order, which is
+release-4's (the same rows). CI (`.ci/run`) took 1,975 s on a clean clone of commit `4e29062`.
 
 Closed are the specification and review table, both Murphi models, the full-size RTL (frozen at
 `e1aff3b`, with the changes since each given with its reason in the plan's section RTL freeze), the
@@ -102,18 +104,29 @@ the drop, the RTL proof and the gate-level simulation passing.
 
 Also open:
 
-- **Routed repair.** `make eco` stays outside the sign-off chain, since its detailed route passes over
-  the whole die (2 h in eco-4). eco-5 ran its new steps (leaf resizing and splitting at the same depth,
-  port register leaf trim and move) to legalization on release-1's database; no route or sign-off ran
-  on it, nor has it run on release-3's or release-4's. The nets its own edits change keep stale parasitics during its
-  repair.
+- **Routed repair.** Release-6 does not use the routed repair. Its scripts (`flow/eco.tcl`,
+  `flow/eco_route.tcl`, `flow/eco_route.sh`, `make eco-extract` and `make eco`) stay in the tree outside
+  the sign-off chain and CI. They last ran in eco-5, with the `flow/eco.tcl` of commit `7fcf581`, on the
+  database of release-1's flow rebuilt at commit `1d375e4`, to legalization (leaf resizing and splitting
+  at the same depth, port register leaf trim and move). No route or sign-off ran on it. The nets its own
+  edits change keep stale parasitics during its repair.
+- **Test aim.** `disable_last_flit` aims half 1 at the last cycle up by latencies it measures. Run after
+  all ten other tests in one simulation it missed that cycle in every trial and failed its own check;
+  alone, first in its run and after each of six other tests singly it lands (function-6).
+- **Lane reset flop.** The lane reset level is set asynchronously and gates the lane's write logic
+  directly, so a lane reset asserted just before an `rx_clk` edge can leave the write pointer partly
+  updated. The flush sets the pointer to zero before the core reads it again. This was found by
+  reading the RTL and has no test.
+- **Integration notes.** Their port timing, scan chain and power tables are release-3's. The four lane reset
+  flops of the repaired RTL are no longer scan flops, so the chain lengths are to be traced again on
+  release-6's final netlist (`make scan-shift`).
 - **Mutant survivors.** Mutants 0, 19, 90, 101 and 104 survive because no test at the ports can tell
   them from the design (function-2).
 - **Macro power.** Sign-off counts 85.3 mW for the ten SRAMs, where the plan's power budget assumed
   38 mW. The drop passes with it.
 - **Repeated helpers.** The split's pin position, centre and halving procedures in
-  `flow/grt_repair.tcl` repeat those of `flow/eco.tcl`. They stay in the stage's own script so that
-  release-5's stamps hold for its commit; one shared file for both is open.
+  `flow/grt_repair.tcl` repeat those of `flow/eco.tcl`. One shared file for both is open; it changes
+  the global-route stage's stamp.
 - **`split_write_queue`.** Two register map flops have no reset (design review, closure row 11). The
   reset X simulation passes.
 
@@ -172,8 +185,8 @@ The test command is `make ci`, which `.ci/run` calls once it has checked the too
 side by side. `make function` runs `signoff run signoff/cni_rx.toml --only
 lock,design,bench,coverage,mutants`, and `make ci-place` runs the flow through global placement with the
 constraint and floorplan checks and `signoff run --early` on the placed database. Then `make
-check-cases` shows that each check fails on its bad inputs in `tests/cases/`, and `make x-sim` and
-`make latency` run with their failing cases.
+check-cases` shows that each check fails on its bad inputs in `tests/cases/`, and `make x-sim` (on the
+synthesized netlist), `make x-sim-rtl` (on the RTL) and `make latency` run with their failing cases.
 
 `make signoff` builds everything from a clean checkout to GDS (`make final`) and runs `signoff run
 signoff/cni_rx.toml` in both modes at the three corners, with `make scan-shift`, `make x-sim`, `make
