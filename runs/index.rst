@@ -384,7 +384,7 @@ count unless the row says sign-off.
      - the repaired RTL of function-6 (``5fc3802``) with a last repair pass and a third split round at
        the end of the global-route repair (``a87de8c``), from an empty build folder; a first
        global-route stage without the pass ended at -18.1 ps, hold -38.3 ps and 14 slew violators
-     - detailed routing, not finished when recorded
+     - detailed routing, stopped in its iteration 53 at 09:28
      - -9.4 after the global-route repair
      - -9.4 after the global-route repair
      - +5.4 at FF after the global-route repair

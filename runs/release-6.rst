@@ -65,13 +65,13 @@ Detailed route
 
 From 06:41 on 14 threads. The violation counts after each iteration were 47,865, 12,337, 11,058,
 1,460, 566, 412, 307, 258, 166, 142, 106, 79, 45, 45, 12, 12, 2 (iteration 16) and 1 from iteration 21
-on, a short on M2.
+on, a short on M2. Its stubborn-tile iterations then took up to 15 minutes each without removing the
+short, and the run was stopped in iteration 53 at 09:28.
 
 Not run
 -------
 
-The detailed route had not finished when this record was written (still in its stubborn-tile
-iterations with one violation), so no routed database was written, and the flavour swap, the final
+The detailed route was stopped before its last iteration, so no routed database was written, and the flavour swap, the final
 stage, ``make signoff SIGNOFF_ARGS=--record``, ``make targets``, the own checks on the final netlist and
 ``make handoff`` have not run on release-6. The build folder holds the global-route stage's database and
 stamps.

@@ -75,7 +75,7 @@ and the latency check pass on the repaired RTL. The four-state reset check had j
 The layout of the repaired RTL is release-6 (runs/release-6.rst), built from an empty build folder with
 the flow of commit `a87de8c`. Its global routes after their repair read setup -9.4 ps, hold +5.4 ps and 9 slew violators at SS on two
 response queue nets, with no overflow. Its detailed route came down to one M2 short by its iteration 21
-and had not finished when this record was written, so the flavour swap, the final stage, sign-off and
+and was stopped in iteration 53 with the short left, so the flavour swap, the final stage, sign-off and
 `make targets` have not run on it.
 
 The latest whole sign-off run is release-4 (runs/release-4.rst, commit `382221e`), on the RTL before
@@ -86,7 +86,7 @@ Release-5 (runs/release-5.rst), the earlier RTL with the slow-net split, stopped
 
 | Open item | Best figure | Cause | Next step |
 |---|---|---|---|
-| Layout and sign-off of the repaired RTL | release-6 to detailed routing (see above) | the run from an empty build folder needs about five hours with sign-off | finish release-6 (`make signoff SIGNOFF_ARGS=--record` continues from its stamps), then `make targets`, `make handoff`, `make port-timing` and `make release` |
+| Layout and sign-off of the repaired RTL | release-6 to detailed routing, one M2 short left (see above) | the run from an empty build folder needs about five hours with sign-off, and the router's last iterations did not remove the short | run release-6's detailed route again from its global-route database (its stamps hold), remove the short by a scripted repair on the routed database if it stays, then `make signoff SIGNOFF_ARGS=--record`, then `make targets`, `make handoff`, `make port-timing` and `make release` |
 | Slew at SS, TT and FF | 12 pins at SS, worst 0.406 ns (0.32 allowed), 8 at TT, 6 at FF (release-4, sign-off); 9 pins on two nets at SS on release-6's global routes, worst 544.7 ps | response queue nets that the repairs leave under the bound are moved onto longer paths by the next incremental route through the queue's hot spot near (118, 25) um, where four gcells are one track over (design review, closure row 17) | a repair bound below the limit for the queue's nets, or less cell density in the hot spot, judged at the global route; release-6's sign-off gives the routed figure |
 | `core_clk` insertion and skew at SS | 363.6 and 82.0 ps (350 and 80); FF passes (release-4) | X-tree stages and delay buffers ahead of early branches | listed miss after three trunk forms (cts-5, cts-6); a two-level X-tree read 18.8 ps later at the tree step (release-4) |
 
