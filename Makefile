@@ -4,6 +4,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 RESULTS = $(BUILD)/results/asap7/cni_rx/base
 STAMPS = $(BUILD)/stamps
+REPORTS = $(BUILD)/reports/asap7/cni_rx/base
 STAMP = scripts/stamp.sh
 ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)
@@ -11,7 +12,7 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ROUTE_NUM_CORES := $(shell sed -n 's/^ROUTE_NUM_CORES = //p' flow/config.mk)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route fill eco-extract eco final handoff signoff release ci-place check-constraints check-floorplan early \
+.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route route-fix fill eco-extract eco final handoff signoff release ci-place check-constraints check-floorplan early \
   check-cases layout-image clean-flow
 
 all: place
@@ -65,16 +66,28 @@ global-route: tree-repair
 	  sh -c 'rm -f $(RESULTS)/5_1_grt.odb && $(ORFS) do-5_1_grt && \
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/grt_shift_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_shift_hold'
 
+# The router's database and report are kept under names of their own, which
+# the mend of its last violations reads (flow/route_fix.tcl); the mend writes
+# the routed database that the next stages read.
 route: global-route
-	$(STAMP) $(STAMPS)/route $(RESULTS)/5_2_route.odb \
-	  $(STAMPS)/global_route flow/config.mk#DESIGN flow/config.mk#ROUTING -- \
-	  $(ORFS) NUM_CORES=$(ROUTE_NUM_CORES) do-5_2_route
+	$(STAMP) $(STAMPS)/route $(RESULTS)/5_2_route_drt.odb \
+	  $(STAMPS)/global_route flow/config.mk#DESIGN flow/config.mk#ROUTING flow/config.mk#DETAILED\ ROUTE -- \
+	  sh -c 'rm -f $(RESULTS)/5_2_route_drt.odb && $(ORFS) NUM_CORES=$(ROUTE_NUM_CORES) do-5_2_route && \
+	    cp $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_2_route_drt_drc.rpt && \
+	    mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb'
+
+route-fix: route
+	$(STAMP) $(STAMPS)/route_fix $(RESULTS)/5_2_route.odb \
+	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ROUTING flow/config.mk#DETAILED\ ROUTE flow/route_fix.tcl \
+	  flow/route_args.tcl flow/wire_check.tcl -- \
+	  sh -c 'rm -f $(RESULTS)/5_2_route.odb && \
+	    $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix'
 
 # Setup repair on the routed database by SLVT twins, which keep every
 # wire, then the fill cells.
-fill: route
+fill: route-fix
 	$(STAMP) $(STAMPS)/fill $(RESULTS)/5_3_fillcell.odb \
-	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#FLAVOUR\ SWAP flow/extract.tcl flow/vt_swap.tcl \
+	  $(STAMPS)/route_fix flow/config.mk#DESIGN flow/config.mk#FLAVOUR\ SWAP flow/extract.tcl flow/vt_swap.tcl \
 	  flow/wire_check.tcl flow/sram_names.tcl constraints/func.sdc -- \
 	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_vt_extract \
 	      EXTRACT_ODB=5_2_route.odb EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_3_vt_swap.spef && \
@@ -97,7 +110,7 @@ eco-extract: fill
 eco: eco-extract
 	$(STAMP) $(STAMPS)/eco $(RESULTS)/5_4_eco.odb \
 	  $(STAMPS)/eco_extract flow/config.mk#DESIGN flow/config.mk#ROUTING flow/config.mk#ROUTED\ REPAIR \
-	  flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/wire_check.tcl flow/sram_names.tcl \
+	  flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/route_args.tcl flow/wire_check.tcl flow/sram_names.tcl \
 	  constraints/func.sdc constraints/shift.sdc -- \
 	  sh -c 'rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_placed.odb && \
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \

@@ -931,6 +931,11 @@ Closure plan
   unchanged cell locked, and a detailed route of the touched nets only, with every other wire kept. Its
   first whole run (eco-4) routed clean but made sign-off's setup and hold worse, so it stays out of the
   sign-off chain until that is mended.
+- The detailed router stops after a fixed number of passes (``DETAILED_ROUTE_END_ITERATION``), and
+  a scripted stage on its database (``flow/route_fix.tcl``, ``make route-fix``) mends what it leaves:
+  each cell under a violation moves by one site to a free one inside its nets' guides, which changes
+  its pin access, and the nets on it and on the violation are routed again with every other wire
+  kept. The stage fails if a violation is left, or on a report line it cannot read.
 - The GDS is streamed from the routed DEF after each short, unextended wire end is split into a path
   of its own, since KLayout's DEF reader joins such paths and drops the extension of the segment
   before. Such ends came from an extracted database (run signoff-3); the router's own DEF had none.

@@ -216,6 +216,18 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # router's result depends on it.
 ROUTE_NUM_CORES = 14
 
+# DETAILED ROUTE
+# The router stops after DETAILED_ROUTE_END_ITERATION passes. In release-6
+# one M2 short between the A1 and A2 pins of a response queue OA22x2 stood
+# from pass 21 to pass 53, where the run was stopped: the 32 passes took
+# 75 minutes and changed nothing. What the router leaves is mended on the
+# routed database (flow/route_fix.tcl): each cell under a violation moves by
+# one site to a free one, which changes its pin access, and the nets on it
+# and on the violation are routed again, for at most ROUTE_FIX_END_ITERATION
+# passes. The stage fails if a violation is left.
+export DETAILED_ROUTE_END_ITERATION = 25
+export ROUTE_FIX_END_ITERATION = 20
+
 # FLAVOUR SWAP
 # Flavour swap rounds on the routed database (flow/vt_swap.tcl), each over
 # the worst path to every failing endpoint: SLVT for setup where a cell's

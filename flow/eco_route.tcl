@@ -40,17 +40,9 @@ if {[info exists ::env(ECO_NO_ACCESS)] && [file exists $::env(ECO_NO_ACCESS)]} {
 }
 utl::info FLW 974 "$listed more nets routed again for pins that had no access point."
 
-# The stock route step's settings.
+source $::env(FLOW_DIR)/route_args.tcl
 set_propagated_clock [all_clocks]
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}[stock_route_args]
 if {![design_is_routed]} {
   utl::error FLW 972 "Nets left unrouted after the routed repair."
 }

@@ -137,6 +137,24 @@ for case in tests/cases/pin_table/*.tcl; do
   fi
 done
 
+# Each router report case must stop the mend of the router's last violations
+# (flow/route_fix.tcl) while it reads the report.
+for case in tests/cases/route_report_*.rpt; do
+  name=$(basename "$case" .rpt)
+  log=build/flow/cases/$name.log
+  if openroad -no_init -exit <(printf 'source %s\nread_drc_report %s\n' "$PWD/flow/route_fix.tcl" "$PWD/$case") \
+      > "$log" 2>&1; then
+    echo "FAIL $name: the check passed on a bad input"
+    failed=$((failed + 1))
+  elif grep -q 'ERROR FLW-093[56]' "$log"; then
+    echo "PASS $name: $(grep -m1 'ERROR FLW-093[56]' "$log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: the check stopped without a verdict (see $log)"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "$passed passed, $failed failed"
 echo "The cases of the hand-off checks run in make handoff, on its views."
 [[ $failed -eq 0 ]]
