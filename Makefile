@@ -79,9 +79,10 @@ route: global-route
 route-fix: route
 	$(STAMP) $(STAMPS)/route_fix $(RESULTS)/5_2_route.odb \
 	  $(STAMPS)/route flow/config.mk#DESIGN flow/config.mk#ROUTING flow/config.mk#DETAILED\ ROUTE flow/route_fix.tcl \
-	  flow/route_args.tcl flow/wire_check.tcl -- \
+	  flow/route_args.tcl flow/no_access_retry.sh flow/wire_check.tcl -- \
 	  sh -c 'rm -f $(RESULTS)/5_2_route.odb && \
-	    $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix'
+	    flow/no_access_retry.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS)/5_2_route_fix_no_access.txt \
+	      $(CURDIR)/flow/route_fix.tcl 5_2_route_fix $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES)'
 
 # Setup repair on the routed database by SLVT twins, which keep every
 # wire, then the fill cells.
@@ -110,11 +111,12 @@ eco-extract: fill
 eco: eco-extract
 	$(STAMP) $(STAMPS)/eco $(RESULTS)/5_4_eco.odb \
 	  $(STAMPS)/eco_extract flow/config.mk#DESIGN flow/config.mk#ROUTING flow/config.mk#ROUTED\ REPAIR \
-	  flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/route_args.tcl flow/wire_check.tcl flow/sram_names.tcl \
+	  flow/eco.tcl flow/eco_route.tcl flow/no_access_retry.sh flow/route_args.tcl flow/wire_check.tcl flow/sram_names.tcl \
 	  constraints/func.sdc constraints/shift.sdc -- \
 	  sh -c 'rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_placed.odb && \
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    flow/eco_route.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS) $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) && \
+	    flow/no_access_retry.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS)/5_4_eco_no_access.txt \
+	      $(CURDIR)/flow/eco_route.tcl 5_4_eco_route $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) && \
 	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && rm -f $(STAMPS)/final'
 
 # The routed DEF's short, unextended wire ends are split into paths of

@@ -5,7 +5,9 @@
 # which gives its pins other access points; the wires of the nets on it and
 # of the nets that the violation names are destroyed, and the detailed
 # router routes them again on the routed database, for at most
-# ROUTE_FIX_END_ITERATION passes. It writes 5_2_route.odb, which the next
+# ROUTE_FIX_END_ITERATION passes. When the router stops on a pin without an
+# access point (DRT-1231), flow/no_access_retry.sh runs the stage again with
+# the nets on that pin's cell unrouted as well. It writes 5_2_route.odb, which the next
 # stages read. The stage fails on a report line it cannot read, on a net or
 # cell that the report names and the database lacks, on a cell with no free
 # site beside it inside its nets' guides, and on any violation left.
@@ -205,6 +207,7 @@ if {[info exists ::env(RESULTS_DIR)]} {
     foreach net [dict keys $nets] {
       incr destroyed [destroy_wire $net]
     }
+    incr destroyed [unroute_no_access]
     utl::info FLW 944 "[dict size $moved] cells moved; $destroyed nets to route again."
 
     set_propagated_clock [all_clocks]

@@ -105,7 +105,7 @@ the drop, the RTL proof and the gate-level simulation passing.
 Also open:
 
 - **Routed repair.** Release-6 does not use the routed repair. Its scripts (`flow/eco.tcl`,
-  `flow/eco_route.tcl`, `flow/eco_route.sh`, `make eco-extract` and `make eco`) stay in the tree outside
+  `flow/eco_route.tcl`, `flow/no_access_retry.sh` (then `flow/eco_route.sh`), `make eco-extract` and `make eco`) stay in the tree outside
   the sign-off chain and CI. They last ran in eco-5, with the `flow/eco.tcl` of commit `7fcf581`, on the
   database of release-1's flow rebuilt at commit `1d375e4`, to legalization (leaf resizing and splitting
   at the same depth, port register leaf trim and move). No route or sign-off ran on it. The nets its own
