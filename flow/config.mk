@@ -232,8 +232,10 @@ export ROUTE_FIX_END_ITERATION = 20
 # Flavour swap rounds on the routed database (flow/vt_swap.tcl), each over
 # the worst path to every failing endpoint: SLVT for setup where a cell's
 # output keeps 10 ps of hold slack, then RVT for hold where it keeps 30 ps
-# of setup slack.
-export VT_SWAP_ROUNDS = 4
+# of setup slack. Release-6's rounds 1 to 4 left -52.6, -17.1, -13.3, -9.1
+# and -5.7 ps on the flow's extraction, still gaining 3 to 4 ps a round, so
+# they run up to eight times; a round that finds no failing endpoint ends them.
+export VT_SWAP_ROUNDS = 8
 export VT_SWAP_PATHS = 5000
 export VT_SWAP_HOLD_GUARD = 10
 export VT_SWAP_SETUP_GUARD = 30
