@@ -11,16 +11,19 @@ Port behaviour is specified in the cni_rx interface, and the sizes and budgets a
 plan. The views themselves are described in cni_rx hand-off views. Corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The block is not signed off. The latest whole run, release-4 (commit ``382221e``, from the placed
-design on release-3's build folder), passes every timing item of sign-off in both modes at SS, TT and
-FF, and the clock slew and port skew checks. Its electrical check stays open on 12 slew violators at
-SS on two response queue nets, and ``core_clk`` misses its insertion and skew targets at SS (363.6 and
-82.0 ps against 350 and 80). No release has been cut (runs/release-4.rst). The tables below were
-renewed from release-3 (commit ``e1d7299``, from an empty build folder), whose final database was
-routed before the fanout trees and the leaf sizing of release-4, so its timing rows are a run older.
+The block is not signed off. The latest whole run, release-6 (commit ``7d62286``, the repaired RTL
+from an empty build folder; runs/release-6.rst), passes every timing item of sign-off in both modes at
+SS, TT and FF (setup +1.4 ps, hold +3.4 ps) and the port skew check. Its electrical check stays open on
+13 slew violators at SS on two response queue gate enable nets, one clock leaf of the response queue
+reads 181.25 ps of clock slew at TT (60 allowed), and that leaf takes ``core_clk``'s insertion to
+422.8 ps and its skew to 137.4 ps at SS (350 and 80). No release has been cut. The tables below were
+renewed from release-3 (commit ``e1d7299``, from an empty build folder), on the RTL before the three
+repairs of function-6 and routed before the fanout trees and the leaf sizing of release-4, so their
+timing rows are older than the layout; runs/release-6.rst gives release-6's scan chains (4 of 738
+and 4 of 3,661 flops), clocks, Gray buses, drop and power.
 
-Every figure that depends on a run names the run that made it. The pin order is release-4's, with
-the same rows as release-3's. The M7 use and the tables
+Every figure that depends on a run names the run that made it. The pin order is release-6's, with
+the same rows as release-4's and release-3's. The M7 use and the tables
 of port timing, scan chains, clocks, hand-off models, Gray buses and power and drop are release-3's. The
 supply strap and M7 stripe positions are set by the flow scripts from the outline. They were read from
 the final database of release-1 (commit ``dd15571``), and the M9 straps and the stripe edges equal those
@@ -73,8 +76,8 @@ overview only. Pins are ordered by edge (south, north, west, east) and then from
 south edges) or the south end (west and east edges). The script fails, and writes nothing, if a pin has
 no placement, lies off the outline, or sits on a layer outside M2 to M7.
 
-The database is the final one of release-4, and the first line below gives its MD5. Every pin row equals
-that of release-3's and release-1's final databases.
+The database is the final one of release-6, and the first line below gives its MD5. Every pin row equals
+that of release-4's, release-3's and release-1's final databases.
 
 .. include:: pin_order.rst
 
@@ -722,13 +725,14 @@ Estimates:
 
 Open:
 
-- The block is not signed off. release-3's sign-off ended ``SIGNOFF OPEN`` and its release bars
-  ``SIGNOFF FAIL``, and ``signoff/pending`` holds release-3's rows.
-- Setup misses at SS by 37.1 ps on 2 endpoints (``u_data_buffer/g_pair[1].word_high_q[103]`` and
-  ``[102]``), on the path from ``u_link_control/flit_kind[0]`` to the tracker's match.
-- Clock slew at TT (85.6 ps against 60 ps on 46 of 17,611 clock pins) and data slew (12 pins over
-  0.32 ns at SS, 2 at TT) are open.
-- ``core_clk`` misses its insertion and skew targets at SS and meets both at FF.
+- The block is not signed off. Release-6's sign-off ended ``SIGNOFF FAIL`` on the clock slew at TT, and
+  with that miss added to ``signoff/pending``, which holds release-6's rows, its clocks and electrical
+  checks are open (runs/release-6.rst). No release bars have run on it.
+- Setup and hold pass in both modes at every corner in release-6 (+1.4 ps at SS, +3.4 ps hold).
+- Clock slew at TT (181.25 ps against 60 ps on 10 of 17,612 clock pins, one response queue gate copy's
+  leaf) and data slew (13 pins over 0.32 ns at SS, 4 at TT) are open (release-6).
+- ``core_clk`` misses its insertion (422.8 ps) and skew (137.4 ps) targets at SS and its skew at FF
+  (102.5 ps), all set by that leaf (release-6); release-4's tree read 363.6 and 82.0 ps at SS.
 - The share of the 3% drop limit between the block and the top is not set, and no bump map of the SoC
   has been given.
 - The hand-off models cover the functional mode only. There is no model of the shift mode, no capture

@@ -382,16 +382,18 @@ count unless the row says sign-off.
      - :doc:`release-5`
    * - release-6
      - the repaired RTL of function-6 (``5fc3802``) with a last repair pass and a third split round at
-       the end of the global-route repair (``a87de8c``), from an empty build folder; a first
-       global-route stage without the pass ended at -18.1 ps, hold -38.3 ps and 14 slew violators
-     - detailed routing, stopped in its iteration 53 at 09:28
-     - -9.4 after the global-route repair
-     - -9.4 after the global-route repair
-     - +5.4 at FF after the global-route repair
+       the end of the global-route repair (``a87de8c``), from an empty build folder; the router stopped
+       after 25 passes and its last short mended by ``make route-fix``, flavour swaps up to eight rounds
+       (``7d62286``), to sign-off with ``--record``
+     - +1.4 at sign-off; -9.4 after the global-route repair
+     - +1.4 at sign-off; -9.4 after the global-route repair
+     - +3.4 at sign-off
      - none in the final congestion report
-     - 1 (an M2 short) from iteration 21 on (47,865, 12,337, 11,058, 1,460, 566, 412, 307, 258, 166,
-       142, 106, 79, 45, 45, 12, 12, 2, then 1)
-     - 9 slew violators at SS on two response queue nets on the global routes
+     - 1 (an M2 short) from iteration 21 of the router on; 0 after ``make route-fix``; sign-off drc
+       passes
+     - 13 slew violators at SS on two response queue nets; clock slew 181.25 ps at TT on one gate
+       copy's leaf, which sets ``core_clk``'s 422.8 ps insertion and 137.4 ps skew at SS; port skew
+       passes; 824,232 um of wire
      - :doc:`release-6`
 
 Build and CI times
@@ -415,7 +417,11 @@ Release-6 started at 04:24 from an empty build folder on a new machine: synthesi
 20 minutes (synthesis 2 min 23 s, global placement 10 min), the tree 2, the tree repair 37 (to 05:22),
 the first global-route stage 05:22 to 06:00, stopped in detailed routing at 06:05; the second
 global-route stage 06:06 to 06:41 (34 min on 8 threads); detailed routing from 06:41 on 14 threads, 1
-violation from its iteration 21 (between 08:11 and 08:17) on.
+violation from its iteration 21 (between 08:11 and 08:17) on. That run was stopped at 09:28. Later, on the same build folder,
+``make route`` ran 14:57 to 16:25 (25 passes, the same short), ``make route-fix`` 16:27 to 17:53 (three
+attempts), the flavour swap, fill and final stages 18:14 to 18:28 (after a first pass with four swap
+rounds, 17:53 to 18:04), and ``make signoff SIGNOFF_ARGS=--record`` 18:28 to 19:06 and its ``make targets`` to 19:13, with the own
+checks and ``make handoff`` beside it.
 
 Release-4 (commit ``382221e``) ran from 08:09 to about 12:50 on this machine, starting at the placed
 design's repair: the global-route stage ended at about 10:22, detailed routing took 1 h 21.5 min on

@@ -8,9 +8,9 @@ are aligned, descrambled and CRC-checked into 256-bit flits at one flit per `cor
 mesh stop. Credits, retry requests and the acknowledgement go back to the link transmit block.
 The block is not signed off (see Status).
 
-<img src="runs/cni_rx_release.png" width="480" alt="Routed layout of cni_rx, final database of release-4">
+<img src="runs/cni_rx_release.png" width="480" alt="Routed layout of cni_rx, final database of release-6">
 
-Routed layout, final database of release-4. Lanes enter on the south edge and the mesh ports leave on
+Routed layout, final database of release-6. Lanes enter on the south edge and the mesh ports leave on
 the north edge.
 
 The specification is the [cni_rx interface](doc/interface.rst) with the [cni_rx plan](doc/plan.rst).
@@ -21,46 +21,46 @@ every run that decided something.
 ## Targets and results
 
 The function rows come from function-6 on the repaired RTL (commit `5fc3802`) unless another run is
-named. The layout rows come from release-4, the latest whole run (`make global-route` and `make signoff
-SIGNOFF_ARGS=--record` at commit `382221e`, on release-4's build folder with synthesis to global
-placement up to date by their stamps), and its `make targets`, on the RTL before the repairs. Timing
-figures rest on the typical-only SRAM models and are estimates.
+named. The layout rows come from release-6, the layout of the repaired RTL (`make final` and `make
+signoff SIGNOFF_ARGS=--record` at commit `7d62286`, from the global-route stage of a build folder that
+started empty at `a87de8c`; runs/release-6.rst), and its `make targets`. Timing figures rest on the
+typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | function-6 | `5fc3802` |
-| Testbench runs | all pass | 18 of 18 (11 runs) | function-6 | `5fc3802` |
+| Flit throughput (`bench_flit_gbps`) | at least 254 Gb/s | 255.57 Gb/s | function-6; release-6 the same | `5fc3802` |
+| Testbench runs | all pass | 18 of 18 (11 runs) | function-6; release-6 the same | `5fc3802` |
 | Line and branch coverage | 90% | 100% (668 of 668, 306 of 306) | function-6 | `5fc3802` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | function-6 | `5fc3802` |
 | Lane-to-lane skew at +/-300 ppm | 4 lane cycles | passes at 4 (bench `+test=skew`, see Demonstrations) | function-6 | `5fc3802` |
-| Lane pin to header queue write | at most 15 core cycles | passes (`LATENCY PASS limit 15`); 9 to 10 cycles, 10.08 with the pin phase | `make latency` alone | `5fc3802` |
-| Control outputs after reset, four-state | none unknown | pass, 29 control output bits (8 outputs) on the synthesized netlist and on the RTL | function-6 (`make x-sim`, `make x-sim-rtl`) | `e2ebf8b` |
+| Lane pin to header queue write | at most 15 core cycles | passes (`LATENCY PASS limit 15`); 9 to 10 cycles, 10.08 with the pin phase | `make latency` alone; release-6 passes | `5fc3802` |
+| Control outputs after reset, four-state | none unknown | pass, 29 control output bits (8 outputs) on the synthesized netlist, the RTL and release-6's final netlist | function-6 (`make x-sim`, `make x-sim-rtl`); release-6 (`make x-sim XSIM_NETLIST=build/sim/netlists/6_final.v`) | `e2ebf8b`, `7d62286` |
 | Murphi models | no error, under 5 min each | pass, 4,200,160 and 10,176,724 states | `make model` | `a0622c3` |
-| Synthesized size | 42,000 cells planned (estimate) | 57,732 cells, `ELASTIC_DEPTH` = 10 | release-4 | `382221e` |
+| Synthesized size | 42,000 cells planned (estimate) | 58,212 cells, `ELASTIC_DEPTH` = 10 | release-6 | `7d62286` |
 | Starting utilization | 52% | 52.59% of the 274.32 x 123.12 um core | function-5 (floorplan check) | `bccde27` |
-| Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die), 35,509.9 um2 of die | release-4 | `382221e` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack and clocks fail only on their stale pending rows (every item passes), electrical open | release-4 | `382221e` |
-| Setup, sign-off timing | no negative slack | passes in both modes at every corner, func +0.1 ps at SS | release-4 | `382221e` |
-| Hold, sign-off timing | no negative slack | passes in both modes at every corner, +3.2 ps | release-4 | `382221e` |
-| Slew and capacitance | no violator | 12 slew violators at SS (worst 0.406 ns), 8 at TT, 6 at FF, all on two response queue nets; no capacitance violator | release-4 | `382221e` |
-| Port skew at the port registers | at most 47.05 ps | passes at every corner (35.7 ps) | release-4 | `382221e` |
-| Clock slew at TT | at most 60 ps | passes, 58.5 ps | release-4 | `382221e` |
-| `core_clk` skew | at most 80 ps | 82.0 ps at SS, 67.4 ps at FF | release-4 (`make targets`) | `382221e` |
-| `core_clk` insertion | at most 350 ps | 363.6 ps at SS, 244.7 ps at FF | release-4 (`make targets`) | `382221e` |
-| Lane clock skew and insertion | 80 and 350 ps | 20.2 to 32.9 ps; 145.8 to 159.2 ps at SS, 99.5 to 107.2 ps at FF | release-4 (`make targets`) | `382221e` |
-| Gray bus skew at the first flop | at most 120 ps | 55.3 to 79.8 ps at SS, 31.2 to 47.2 ps at FF | release-4 (`make targets`) | `382221e` |
-| Gray bus delay | at most 600 ps | 98.8 to 144.3 ps at SS, 49.8 to 75.0 ps at FF | release-4 (`make targets`) | `382221e` |
-| Global routing | no overflow | none | release-4 | `382221e` |
-| Routing, DRC and LVS at sign-off | no violation | pass (0 router violations) | release-4 | `382221e` |
-| RTL proof of the netlist | every point proved | passes; 1 of 17,617 registers' next states rests on 64 random runs of 20,000 cycles rather than a proof (in release-3 `u_link_control.held_good`) | release-4 | `382221e` |
-| Gate-level simulation | every run passes | 20 of 20 | release-4 | `382221e` |
-| Scan shift | every chain shifts | 8 chains of 253 bits on the final netlist | release-4 (`make scan-shift`) | `382221e` |
-| Static IR drop | at most 3% a rail | 2.00% VDD, 2.86% VSS | release-4 | `382221e` |
-| SLVT share | at most 28% of cells | 0.91% | release-4 (`make targets`) | `382221e` |
-| M7 use by the block | two thirds of the tracks | 41.50% of the tracks, none in the reserved third | release-4 (`make targets`) | `382221e` |
-| Routed utilization | at most 80% (our check) | 56.90% of the core | release-4 (`make targets`) | `382221e` |
-| Power on the workload | none set | 120.6 mW at TT (85.3 mW of it the SRAMs) | release-4 | `382221e` |
-| Hand-off views and their checks | every check passes | pass at SS, TT and FF, each case fails as required | release-4 (`make handoff`) | `382221e` |
+| Outline | 2.2:1, long side south | 2.23 (core), 2.19 (die), 35,510 um2 of die | release-6 | `7d62286` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; clocks fails on the clock slew at TT, which had no pending row; electrical open | release-6 | `7d62286` |
+| Setup, sign-off timing | no negative slack | passes in both modes at every corner, func +1.4 ps at SS | release-6 | `7d62286` |
+| Hold, sign-off timing | no negative slack | passes in both modes at every corner, +3.4 ps (shift, FF); func +7.0 ps at FF | release-6 | `7d62286` |
+| Slew and capacitance | no violator | 13 slew violators at SS (worst 0.5553 ns), 4 at TT, none at FF, on two gate enable nets of the response queue; no capacitance violator | release-6 | `7d62286` |
+| Port skew at the port registers | at most 47.05 ps | passes at every corner (32.8 ps) | release-6 | `7d62286` |
+| Clock slew at TT | at most 60 ps | 181.25 ps, 10 of 17,612 clock pins over, on one response queue gate copy's leaf | release-6 | `7d62286` |
+| `core_clk` skew | at most 80 ps | 137.4 ps at SS, 102.5 ps at FF, set by that leaf | release-6 (`make targets`) | `7d62286` |
+| `core_clk` insertion | at most 350 ps | 422.8 ps at SS, 282.2 ps at FF, set by that leaf | release-6 (`make targets`) | `7d62286` |
+| Lane clock skew and insertion | 80 and 350 ps | 31.9 to 33.4 ps at SS, 18.9 to 21.3 ps at FF; 157.3 to 169.0 ps at SS, 100.1 to 108.8 ps at FF | release-6 (`make targets`) | `7d62286` |
+| Gray bus skew at the first flop | at most 120 ps | 48.2 to 68.1 ps at SS, 27.0 to 39.9 ps at FF | release-6 (`make targets`) | `7d62286` |
+| Gray bus delay | at most 600 ps | 95.4 to 120.3 ps at SS, 48.5 to 60.0 ps at FF | release-6 (`make targets`) | `7d62286` |
+| Global routing | no overflow | none | release-6 | `a87de8c` |
+| Routing, DRC and LVS at sign-off | no violation | pass (0 router violations after `make route-fix`) | release-6 | `7d62286` |
+| RTL proof of the netlist | every point proved | passes; 1 of 55,766 compare points rests on 20,000 random cycles rather than a proof (`u_link_control.held_good`) | release-6 | `7d62286` |
+| Gate-level simulation | every run passes | 22 of 22 | release-6 | `7d62286` |
+| Scan shift | every chain shifts | 8 chains (4 of 738 flops on the lane clocks, 4 of 3,661 on `core_clk`, 17,596 scan flops), 253 bits each matched on the final netlist | release-6 (`make scan-shift`) | `7d62286` |
+| Static IR drop | at most 3% a rail | 2.01% VDD, 2.86% VSS | release-6 | `7d62286` |
+| SLVT share | at most 28% of cells | 1.16% | release-6 (`make targets`) | `7d62286` |
+| M7 use by the block | two thirds of the tracks | 38.88% of the tracks, none in the reserved third | release-6 (`make targets`) | `7d62286` |
+| Routed utilization | at most 80% (our check) | 57.01% of the core | release-6 (`make targets`) | `7d62286` |
+| Power on the workload | none set | 120.6 mW at TT (85.3 mW of it the SRAMs) | release-6 | `7d62286` |
+| Hand-off views and their checks | every check passes | pass at SS, TT and FF, each case fails as required | release-6 (`make handoff`) | `7d62286` |
 
 ## Status
 
@@ -72,29 +72,24 @@ test for each that fails on the earlier RTL, and bench, coverage, mutants, the f
 and the latency check pass on the repaired RTL. The four-state reset check had judged only 28 of its
 29 control bits, leaving `mreq_valid` out (function-6); it now checks all 29.
 
-The layout of the repaired RTL is release-6 (runs/release-6.rst), built from an empty build folder with
-the flow of commit `a87de8c`. Its global routes after their repair read setup -9.4 ps, hold +5.4 ps and 9 slew violators at SS on two
-response queue nets, with no overflow. Its detailed route came down to one M2 short by its iteration 21
-and was stopped in iteration 53 with the short left, so the flavour swap, the final stage, sign-off and
-`make targets` have not run on it.
-
-The latest whole sign-off run is release-4 (runs/release-4.rst, commit `382221e`), on the RTL before
-the repairs. Every timing item of sign-off passed there in both modes at SS, TT and FF (setup +0.1 ps,
-hold +3.2 ps), with the electrical check and `core_clk`'s insertion and skew at SS open. The layout rows
-of the table above are release-4's and are not true of the repaired RTL until release-6 is signed off.
-Release-5 (runs/release-5.rst), the earlier RTL with the slow-net split, stopped in detailed routing.
+The layout of the repaired RTL is release-6 (runs/release-6.rst), a new run from an empty build folder:
+synthesis to global routing with the flow of commit `a87de8c`, then the detailed route, its mend and the
+final stages at commit `7d62286`. The detailed router stops after 25 passes and left one M2 short,
+which `make route-fix` removed by moving one cell a site and routing 15 nets again; the flavour swap
+then took setup from -52.6 ps to +1.45 ps. Sign-off (`make signoff SIGNOFF_ARGS=--record`, signoff 1.6d)
+ended SIGNOFF FAIL: 26 checks pass, among them setup (+1.4 ps) and hold (+3.4 ps) in both modes at SS,
+TT and FF, routing, DRC, LVS, the drop, the RTL proof, gate-level simulation and power. The electrical
+check is open on 13 slew violators at SS, and the clocks check fails on a clock slew of 181.25 ps at TT
+(60 allowed) on one gate copy's leaf of the response queue, which also sets `core_clk`'s insertion and
+skew. With that miss and the new figures written into `signoff/pending`, `signoff run --only
+clocks,electrical` gives the verdict stated in runs/release-6.rst.
 
 | Open item | Best figure | Cause | Next step |
 |---|---|---|---|
-| Layout and sign-off of the repaired RTL | release-6 to detailed routing, one M2 short left (see above) | the run from an empty build folder needs about five hours with sign-off, and the router's last iterations did not remove the short | run release-6's detailed route again from its global-route database (its stamps hold), remove the short by a scripted repair on the routed database if it stays, then `make signoff SIGNOFF_ARGS=--record`, then `make targets`, `make handoff`, `make port-timing` and `make release` |
-| Slew at SS, TT and FF | 12 pins at SS, worst 0.406 ns (0.32 allowed), 8 at TT, 6 at FF (release-4, sign-off); 9 pins on two nets at SS on release-6's global routes, worst 544.7 ps | response queue nets that the repairs leave under the bound are moved onto longer paths by the next incremental route through the queue's hot spot near (118, 25) um, where four gcells are one track over (design review, closure row 17) | a repair bound below the limit for the queue's nets, or less cell density in the hot spot, judged at the global route; release-6's sign-off gives the routed figure |
-| `core_clk` insertion and skew at SS | 363.6 and 82.0 ps (350 and 80); FF passes (release-4) | X-tree stages and delay buffers ahead of early branches | listed miss after three trunk forms (cts-5, cts-6); a two-level X-tree read 18.8 ps later at the tree step (release-4) |
+| Clock slew at TT, `core_clk` insertion and skew | 181.25 ps at TT against 60 on 10 clock pins; insertion 422.8 ps at SS (350), skew 137.4 ps at SS and 102.5 ps at FF (80) (release-6). Release-4's tree read 58.5 ps of clock slew, 363.6 and 82.0 ps at SS | the detailed route of the leaf of `u_response_queue/g_response.g_entry[97].u_gate/u_icg_clone2` (ICGx3, five registers over 12 x 22 um) through the hot spot near (118, 25) um; the leaf resize on the global routes had held it under 70 ps at SS | a scripted stage on the routed database that sizes up or splits that gate copy's leaf and routes its nets again, then sign-off of the clocks again; the rest of the tree keeps release-4's misses at SS (X-tree stages and the delay buffers ahead of early branches, after three trunk forms in cts-5 and cts-6) |
+| Slew at SS and TT | 13 pins at SS, worst 0.5553 ns (0.32 allowed), 4 at TT, none at FF (release-6, sign-off) | two gate enable nets of the response queue (`start[127]`, `start[27]`) that the incremental route of the last split round moved onto longer paths through the hot spot near (118, 25) um (design review, closure row 17) | a repair bound below the limit for the queue's nets, or less cell density in the hot spot, judged at the global route |
 
-Closed since release-3: setup (the fanout trees of `flow/fanout_trees.tcl` replaced the nine-buffer
-chain to the tracker's match, design review closure row 16) and clock slew (larger leaves, sized again
-on the global routes, row 13). On release-4, hold, port skew, routing, DRC, LVS, IR drop, power, gate
-simulation, scan shift, the hand-off views with their checks and every other layout target pass. The integration notes give release-3's figures, except the pin order, which is
-release-4's (the same rows). CI (`.ci/run`) took 1,975 s on a clean clone of commit `4e29062`.
+The pending rows hold these misses. CI (`.ci/run`) took 1,337 s on a clean clone of commit `607315c`.
 
 Closed are the specification and review table, both Murphi models, the full-size RTL (frozen at
 `e1aff3b`, with the changes since each given with its reason in the plan's section RTL freeze), the
@@ -105,11 +100,15 @@ the drop, the RTL proof and the gate-level simulation passing.
 Also open:
 
 - **Routed repair.** Release-6 does not use the routed repair. Its scripts (`flow/eco.tcl`,
-  `flow/eco_route.tcl`, `flow/no_access_retry.sh` (then `flow/eco_route.sh`), `make eco-extract` and `make eco`) stay in the tree outside
-  the sign-off chain and CI. They last ran in eco-5, with the `flow/eco.tcl` of commit `7fcf581`, on the
-  database of release-1's flow rebuilt at commit `1d375e4`, to legalization (leaf resizing and splitting
-  at the same depth, port register leaf trim and move). No route or sign-off ran on it. The nets its own
-  edits change keep stale parasitics during its repair.
+  `flow/eco_route.tcl`, `flow/no_access_retry.sh` (then `flow/eco_route.sh`), `make eco-extract` and
+  `make eco`) stay in the tree outside the sign-off chain and CI. They last ran in eco-5, with the
+  `flow/eco.tcl` of commit `7fcf581`, on the database of release-1's flow rebuilt at commit `1d375e4`,
+  to legalization (leaf resizing and splitting at the same depth, port register leaf trim and move). No
+  route or sign-off ran on it. The nets its own edits change keep stale parasitics during its repair.
+- **Route mend.** In the router's reloaded view of the routed database the first pass of `make
+  route-fix` counted 500 to 557 violations over M2 to M7 while it had only 10 to 15 nets to route, and
+  two of its attempts stopped on pins without an access point on nets it had not touched (release-6).
+  It ended clean on its third attempt; the cause of those counts was not looked into.
 - **Test aim.** `disable_last_flit` aims half 1 at the last cycle up by latencies it measures. Run after
   all ten other tests in one simulation it missed that cycle in every trial and failed its own check;
   alone, first in its run and after each of six other tests singly it lands (function-6).
@@ -117,9 +116,10 @@ Also open:
   directly, so a lane reset asserted just before an `rx_clk` edge can leave the write pointer partly
   updated. The flush sets the pointer to zero before the core reads it again. This was found by
   reading the RTL and has no test.
-- **Integration notes.** Their port timing, scan chain and power tables are release-3's. The four lane reset
-  flops of the repaired RTL are no longer scan flops, so the chain lengths are to be traced again on
-  release-6's final netlist (`make scan-shift`).
+- **Integration notes.** The pin order is release-6's (the same rows as release-4's); their port timing,
+  scan chain, clock, Gray bus, hand-off model and power tables are still release-3's. Release-6's scan
+  chains (4 of 738 and 4 of 3,661 flops) and clock figures are in this README and runs/release-6.rst.
+  `make port-timing` has not run on release-6.
 - **Mutant survivors.** Mutants 0, 19, 90, 101 and 104 survive because no test at the ports can tell
   them from the design (function-2).
 - **Macro power.** Sign-off counts 85.3 mW for the ten SRAMs, where the plan's power budget assumed
