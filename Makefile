@@ -10,9 +10,11 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)
 # Detailed routing's thread count, from the ROUTING section of the flow config.
 ROUTE_NUM_CORES := $(shell sed -n 's/^ROUTE_NUM_CORES = //p' flow/config.mk)
+# The slew mend's detailed route stops after this many passes (SLEW FIX section).
+SLEW_FIX_END_ITERATION := $(shell sed -n 's/^SLEW_FIX_END_ITERATION = //p' flow/config.mk)
 ORFS = $(ORFS_RUN) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route route-fix fill eco-extract eco final handoff signoff release ci-place check-constraints check-floorplan early \
+.PHONY: all synth floorplan place resize clock-tree tree-repair global-route route route-fix slew-fix fill eco-extract eco final handoff signoff release ci-place check-constraints check-floorplan early \
   check-cases layout-image clean-flow
 
 all: place
@@ -84,14 +86,32 @@ route-fix: route
 	    flow/no_access_retry.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS)/5_2_route_fix_no_access.txt \
 	      $(CURDIR)/flow/route_fix.tcl 5_2_route_fix $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES)'
 
+# Clock leaves and signal nets that the detailed route lengthened past their
+# sizing are resized or split on the routed database's own extraction
+# (flow/slew_fix.tcl, which writes 5_2_slew_fix_placed.odb), and their nets
+# are routed again with every other wire kept (flow/eco_route.tcl).
+slew-fix: route-fix
+	$(STAMP) $(STAMPS)/slew_fix $(RESULTS)/5_2_slew_fix.odb \
+	  $(STAMPS)/route_fix flow/config.mk#DESIGN flow/config.mk#ROUTING flow/config.mk#SLEW\ FIX flow/extract.tcl \
+	  flow/slew_fix.tcl flow/net_repair.tcl flow/global_route.tcl flow/eco_route.tcl flow/route_fix.tcl flow/route_args.tcl \
+	  flow/no_access_retry.sh flow/wire_check.tcl flow/sram_names.tcl constraints/func.sdc -- \
+	  sh -c 'rm -f $(RESULTS)/5_2_slew_fix.odb $(RESULTS)/5_2_slew_fix_placed.odb && \
+	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_slew_fix_extract \
+	      EXTRACT_ODB=5_2_route.odb EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_2_slew_fix.spef && \
+	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/slew_fix.tcl RUN_LOG_NAME_STEM=5_2_slew_fix && \
+	    flow/no_access_retry.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS)/5_2_slew_fix_no_access.txt \
+	      $(CURDIR)/flow/eco_route.tcl 5_2_slew_fix_route $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) \
+	      REROUTE_FROM=5_2_slew_fix_placed.odb REROUTE_TO=5_2_slew_fix.odb REROUTE_STEM=5_2_slew_fix REROUTE_FILL=0 \
+	      REROUTE_END_ITERATION=$(SLEW_FIX_END_ITERATION)'
+
 # Setup repair on the routed database by SLVT twins, which keep every
 # wire, then the fill cells.
-fill: route-fix
+fill: slew-fix
 	$(STAMP) $(STAMPS)/fill $(RESULTS)/5_3_fillcell.odb \
-	  $(STAMPS)/route_fix flow/config.mk#DESIGN flow/config.mk#FLAVOUR\ SWAP flow/extract.tcl flow/vt_swap.tcl \
+	  $(STAMPS)/slew_fix flow/config.mk#DESIGN flow/config.mk#FLAVOUR\ SWAP flow/extract.tcl flow/vt_swap.tcl \
 	  flow/wire_check.tcl flow/sram_names.tcl constraints/func.sdc -- \
 	  sh -c '$(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_vt_extract \
-	      EXTRACT_ODB=5_2_route.odb EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_3_vt_swap.spef && \
+	      EXTRACT_ODB=5_2_slew_fix.odb EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_3_vt_swap.spef && \
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_vt_swap && \
 	    $(ORFS_RUN) do-5_route do-5_route.sdc'
 

@@ -228,6 +228,26 @@ ROUTE_NUM_CORES = 14
 export DETAILED_ROUTE_END_ITERATION = 25
 export ROUTE_FIX_END_ITERATION = 20
 
+# SLEW FIX
+# Clock leaves and signal nets that the detailed route lengthened past
+# their sizing are mended on the routed database's own extraction, at SS
+# (flow/slew_fix.tcl). On release-6's routed database that extraction read
+# the same 217.4 ps at the worst leaf's registers as sign-off's at SS, where
+# sign-off read 181.25 ps at TT against its limit of 60; a leaf over
+# SLEW_FIX_CLOCK_SLEW ps at SS (about 54 at TT) is mended: six leaves of
+# release-6, from 65.3 to 217.4 ps. A signal net with a pin over
+# SLEW_FIX_DATA_SLEW ps at SS (80% of the libraries' 320) is mended, its far
+# sinks split off by SLEW_FIX_BUFFER where no larger driver meets it.
+export SLEW_FIX_CLOCK_SLEW = 65
+export SLEW_FIX_DATA_SLEW = 256
+export SLEW_FIX_SPLIT = 30
+export SLEW_FIX_BUFFER = BUFx4f_ASAP7_75t_L
+# The detailed route of the mended nets stops after SLEW_FIX_END_ITERATION
+# passes and what it leaves is mended as make route-fix does. Its first run
+# on release-6's database took passes 0 to 10 (1 h) from 2,677 violations
+# to 51 and held 1 from pass 32 to pass 43, where it was stopped.
+SLEW_FIX_END_ITERATION = 33
+
 # FLAVOUR SWAP
 # Flavour swap rounds on the routed database (flow/vt_swap.tcl), each over
 # the worst path to every failing endpoint: SLVT for setup where a cell's

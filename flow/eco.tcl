@@ -13,6 +13,8 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/sram_names.tcl
 source $::env(FLOW_DIR)/wire_check.tcl
+source $::env(FLOW_DIR)/net_repair.tcl
+set ::rerouted_nets [dict create]
 
 # PARASITICS
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -31,278 +33,12 @@ proc eco_report {title} {
 eco_report "before"
 
 # CELLS BEFORE THE REPAIR
-# Each cell's master, place and orientation, to find the nets whose pins
-# change.
 set block [ord::get_db_block]
-proc cell_key {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_key $inst]
-}
+set before [cell_snapshot]
 
 remove_fillers
 set_routing_layers -clock M4-M6
 global_route -start_incremental
-
-# FAR SINKS
-# A net whose sinks lie far from its driver has a slow edge at them. In run
-# signoff-4 one gate copy's leaf clock buffer drove sinks 65 um away (256 ps
-# of slew and 85 ps of wire at the slow corner: the clock slew and port skew
-# misses), and one buffer drove two gate copy enables 67 and 97 um away
-# (254 ps of slew, 73 ps of setup time at the gate: the worst setup miss).
-# Such a net gets one buffer for each group of its far sinks, placed at the
-# group's centre: sinks over REACH um from the driver, grouped around the
-# farthest within SPAN um of it.
-proc pin_xy {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc iterm_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc net_ends {net} {
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  return [list $driver $sinks]
-}
-
-# Returns the number of buffers added.
-proc split_far_sinks {net sinks reach span cell prefix why} {
-  set driver [lindex [net_ends $net] 0]
-  if {$driver eq "" || [llength $sinks] == 0} {
-    return 0
-  }
-  set origin [pin_xy $driver]
-  set far {}
-  foreach iterm $sinks {
-    if {[distance $origin [pin_xy $iterm]] > $reach} {
-      lappend far $iterm
-    }
-  }
-  if {[llength $far] == 0} {
-    utl::warn FLW 981 "[$net getName] ($why): no sink over $reach um from its driver; left as it is."
-    return 0
-  }
-  set block [ord::get_db_block]
-  set added 0
-  while {[llength $far] > 0} {
-    set seed [lindex [lsort -real -decreasing -index 1 [lmap iterm $far {
-      list $iterm [distance $origin [pin_xy $iterm]]}]] 0 0]
-    set seed_xy [pin_xy $seed]
-    set group {}
-    set rest {}
-    foreach iterm $far {
-      if {[distance $seed_xy [pin_xy $iterm]] <= $span} {
-        lappend group $iterm
-      } else {
-        lappend rest $iterm
-      }
-    }
-    set far $rest
-    set x 0.0
-    set y 0.0
-    set pins {}
-    foreach iterm $group {
-      lassign [pin_xy $iterm] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-      lappend pins [iterm_pin $iterm]
-    }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-      -buffer_name ${prefix}buf -net_name ${prefix}net]
-    set inst [$block findInst [get_full_name $buffer]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 984 "The buffer for [$net getName] was not created."
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getNet] setSigType [$net getSigType]
-      }
-    }
-    utl::info FLW 982 "[$net getName] ($why): [$inst getName] at\
-      ([format %.1f $x], [format %.1f $y]) um drives [llength $group] of its sinks."
-    incr added
-  }
-  return $added
-}
-
-proc worst_sink_slew {sinks} {
-  set worst 0.0
-  foreach iterm $sinks {
-    set pin [iterm_pin $iterm]
-    if {$pin eq "NULL" || $pin eq ""} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-# CLOCK LEAVES
-# A clock net whose registers or gate copies see more than ECO_CLOCK_SLEW
-# ps of slew at the slow corner first takes the smallest larger size of its
-# driver that meets it, which keeps every wire. Failing that, it is split
-# in two along the longer side of its sinks' box. A copy of its driver, on
-# the same input nets, takes the half farther from the driver, and each
-# driver moves to the centre of its half. Both stand at
-# the leaf's depth, so no register gains a stage (run eco-4 hung a buffer
-# under the leaf instead). A net that clocks an SRAM is left alone: in run
-# eco-4 a split there took hold at the request queue's read address to
-# -55.5 ps at FF. The leaves are listed before any split.
-set ::eco_rerouted [dict create]
-
-proc clock_leaf_candidates {} {
-  set candidates {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-      continue
-    }
-    lassign [net_ends $net] driver sinks
-    if {$driver eq "" || [llength $sinks] == 0} {
-      continue
-    }
-    set master [[$driver getInst] getMaster]
-    if {![string match ICG* [$master getName]] && ![string match BUF* [$master getName]]} {
-      continue
-    }
-    set macro 0
-    set registers {}
-    foreach iterm $sinks {
-      set sink_master [[$iterm getInst] getMaster]
-      if {[$sink_master isBlock] || [string match sram_clock_* [[$iterm getInst] getName]]} {
-        set macro 1
-      } elseif {[$sink_master isSequential] || [string match ICG* [$sink_master getName]]} {
-        lappend registers $iterm
-      }
-    }
-    if {$macro || [llength $registers] != [llength $sinks]} {
-      continue
-    }
-    set worst [worst_sink_slew $registers]
-    if {$worst > $::env(ECO_CLOCK_SLEW)} {
-      lappend candidates [list $net $registers $worst]
-    }
-  }
-  return $candidates
-}
-
-proc halves {iterms} {
-  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
-  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [pin_xy $iterm] $axis]}]]
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] \
-    [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]
-}
-
-proc centre_of {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [pin_xy $iterm] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-proc place_at {inst xy} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set master [$inst getMaster]
-  $inst setLocation [expr {round([lindex $xy 0] * $dbu - [$master getWidth] / 2)}] \
-    [expr {round([lindex $xy 1] * $dbu - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-}
-
-# Returns 1 when a larger size meets the slew limit.
-proc upsize_leaf {driver registers} {
-  set master [$driver getMaster]
-  set kind [expr {[string match ICG* [$master getName]] ? "CLOCK_LEAF_GATES" : "CLOCK_LEAF_BUFFERS"}]
-  set sizes $::env($kind)
-  set start [lsearch -exact $sizes [$master getName]]
-  if {$start < 0} {
-    return 0
-  }
-  foreach name [lrange $sizes [expr {$start + 1}] end] {
-    $driver swapMaster [[ord::get_db] findMaster $name]
-    set worst [worst_sink_slew $registers]
-    if {$worst <= $::env(ECO_CLOCK_SLEW)} {
-      utl::info FLW 965 [format "%s: %s, %.1f ps of slew." [$driver getName] $name $worst]
-      return 1
-    }
-  }
-  $driver swapMaster $master
-  return 0
-}
-
-proc clone_clock_leaves {} {
-  set block [ord::get_db_block]
-  set candidates [clock_leaf_candidates]
-  set index 0
-  set resized 0
-  foreach candidate $candidates {
-    lassign $candidate net registers worst
-    set driver [[lindex [net_ends $net] 0] getInst]
-    if {[upsize_leaf $driver $registers]} {
-      incr resized
-      continue
-    }
-    if {[llength $registers] < 2} {
-      utl::warn FLW 966 [format "%s (%.1f ps of slew): one sink, left as it is." [$net getName] $worst]
-      continue
-    }
-    lassign [halves $registers] first second
-    set origin [pin_xy [lindex [net_ends $net] 0]]
-    if {[distance $origin [centre_of $first]] > [distance $origin [centre_of $second]]} {
-      lassign [list $second $first] first second
-    }
-    set clone [odb::dbInst_create $block [$driver getMaster] eco_leaf_$index]
-    set output_net [odb::dbNet_create $block eco_leaf_net_$index]
-    $output_net setSigType CLOCK
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        dict set ::eco_rerouted [[$iterm getNet] getName] [$iterm getNet]
-      } elseif {[$iterm isOutputSignal]} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect $output_net
-      }
-    }
-    foreach iterm $second {
-      $iterm disconnect
-      $iterm connect $output_net
-    }
-    dict set ::eco_rerouted [$net getName] $net
-    place_at $clone [centre_of $second]
-    place_at $driver [centre_of $first]
-    utl::info FLW 960 [format "%s (%.1f ps of slew): eco_leaf_%d takes %d of its %d registers." \
-      [$net getName] $worst $index [llength $second] [llength $registers]]
-    incr index
-  }
-  utl::info FLW 961 "[llength $candidates] clock leaves over $::env(ECO_CLOCK_SLEW) ps of slew:\
-    $resized resized, $index split."
-}
 
 # PORT REGISTER CLOCKS
 # Sign-off holds the registers on port paths to within 5% of the period
@@ -472,8 +208,8 @@ proc rehang_register {name mean} {
   }
   $clock_pin disconnect
   $clock_pin connect $best
-  dict set ::eco_rerouted [$old_net getName] $old_net
-  dict set ::eco_rerouted [$best getName] $best
+  dict set ::rerouted_nets [$old_net getName] $old_net
+  dict set ::rerouted_nets [$best getName] $best
   utl::info FLW 969 [format "%s moves from %s to %s, %.1f um away." $name [$old_net getName] [$best getName] $best_distance]
 }
 
@@ -514,7 +250,7 @@ proc split_setup_nets {} {
 }
 
 trim_port_leaves
-clone_clock_leaves
+clone_clock_leaves $::env(ECO_CLOCK_SLEW) eco_leaf
 split_setup_nets
 
 # SLEW, CAPACITANCE AND SETUP
@@ -607,56 +343,8 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports {scan_en scan_mode}]
 eco_report "after the repair, on estimated parasitics for the changed nets"
 
-# LEGALIZING
-# Unchanged cells stay put, so that only new, resized and moved ones move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before $name] eq [cell_key $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# TOUCHED NETS
-# Every net on a new, resized or moved cell loses its detailed wires.
-set touched [dict create]
-set new_cells 0
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr new_cells
-  } elseif {[dict get $before $name] eq [cell_key $inst]} {
-    continue
-  } else {
-    incr changed_cells
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $::eco_rerouted {
-  dict set touched $name $net
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 971 "[dict size $touched] nets touched: $new_cells new cells, $changed_cells resized or moved."
+legalize_changed $before
+set touched [destroy_touched_wires $before]
 global_route -end_incremental
 
 # NEIGHBOURS

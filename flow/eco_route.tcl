@@ -1,28 +1,103 @@
-# DETAILED ROUTE OF THE ROUTED REPAIR
-# Routes the nets whose wires flow/eco.tcl removed, keeping every other
-# wire. flow/no_access_retry.sh runs it again when the router stops on pins
+# DETAILED ROUTE OF AN EDIT OF THE ROUTED DATABASE
+# Routes the nets whose wires flow/eco.tcl (the routed repair) or
+# flow/slew_fix.tcl (the slew mend) removed, keeping every other wire.
+# REROUTE_FROM and REROUTE_TO name the databases read and written in the
+# results folder, REROUTE_STEM the router's report, REROUTE_FILL 1 places
+# the fill cells, and REROUTE_END_ITERATION, when set, stops the router
+# after that many passes; the defaults are the routed repair's. What the
+# router leaves is mended as make route-fix mends the first route's
+# (flow/route_fix.tcl): each cell under a violation moves by one site and
+# the nets on it and on the violation are routed again, for at most
+# ROUTE_FIX_END_ITERATION passes.
+# flow/no_access_retry.sh runs it again when the router stops on pins
 # without an access point (DRT-1231), with those pins listed in
-# NO_ACCESS_LIST: the nets on their cells lose their wires too.
+# NO_ACCESS_LIST: the nets on their cells lose their wires too. The stage
+# fails on a net left unrouted and on a violation left after the mend.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set from [setting REROUTE_FROM 5_4_eco_placed.odb]
+set to [setting REROUTE_TO 5_4_eco.odb]
+set stem [setting REROUTE_STEM 5_4_eco]
+set fill [setting REROUTE_FILL 1]
+set end_iteration [setting REROUTE_END_ITERATION ""]
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_placed.odb 5_1_grt.sdc
+load_design $from 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(FLOW_DIR)/sram_names.tcl
 source $::env(FLOW_DIR)/wire_check.tcl
 
 source $::env(FLOW_DIR)/route_args.tcl
+# The mend's procedures; flow/route_fix.tcl runs its own stage only where
+# RESULTS_DIR is set.
+set results_dir $::env(RESULTS_DIR)
+unset ::env(RESULTS_DIR)
+source $::env(FLOW_DIR)/route_fix.tcl
+set ::env(RESULTS_DIR) $results_dir
 unroute_no_access
 
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}[stock_route_args]
+set report $::env(REPORTS_DIR)/${stem}_drc.rpt
+file delete -force $report
+set passes [expr {$end_iteration eq "" ? {} : [list -droute_end_iter $end_iteration]}]
+detailed_route -output_drc $report -verbose 1 {*}$passes {*}[stock_route_args]
+set records [read_drc_report $report]
+utl::info FLW 1006 "[llength $records] violations left by the detailed route of $from."
+
+# MEND
+if {[llength $records] > 0} {
+  set block [ord::get_db_block]
+  file copy -force $report $::env(REPORTS_DIR)/${stem}_drt_drc.rpt
+  set nets [dict create]
+  set moved [dict create]
+  foreach record $records {
+    lassign $record type names box layer
+    utl::info FLW 942 "$type on $layer at $box between [join $names {, }]."
+    foreach name $names {
+      dict set nets [find_net_named $block $name] 1
+    }
+    foreach inst [cells_under $block $box] {
+      if {[dict exists $moved $inst]} {
+        continue
+      }
+      set step [move_one_site $block $inst]
+      dict set moved $inst 1
+      utl::info FLW 943 "Cell [$inst getName] ([[$inst getMaster] getName]) moved by $step database units."
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set nets $net 1
+        }
+      }
+    }
+  }
+  check_placement
+  set destroyed 0
+  foreach net [dict keys $nets] {
+    incr destroyed [destroy_wire $net]
+  }
+  utl::info FLW 944 "[dict size $moved] cells moved; $destroyed nets to route again."
+  detailed_route -output_drc $report -verbose 1 \
+    -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) {*}[stock_route_args]
+  set left [read_drc_report $report]
+  if {[llength $left] > 0} {
+    utl::error FLW 1005 "[llength $left] violations left after the mend ($report)."
+  }
+}
 if {![design_is_routed]} {
-  utl::error FLW 972 "Nets left unrouted after the routed repair."
+  utl::error FLW 972 "Nets left unrouted after the detailed route of $from."
 }
 check_routed_nets
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+if {$fill} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+orfs_write_db $::env(RESULTS_DIR)/$to

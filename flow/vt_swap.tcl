@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_slew_fix.odb 5_1_grt.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -202,9 +202,12 @@ of both modes as plain SDC, and the pin table. The views and their checks are de
 hand-off views.
 
 Each stage of the flow has its own target (`make synth`, `floorplan`, `place`, `resize`, `clock-tree`,
-`tree-repair`, `global-route`, `route`, `route-fix`, `fill`, `final`). `route` stops the detailed
+`tree-repair`, `global-route`, `route`, `route-fix`, `slew-fix`, `fill`, `final`). `route` stops the detailed
 router after a fixed number of passes, and `route-fix` mends what it leaves on the routed database
-(`flow/route_fix.tcl`). `make eco-extract` and `make eco` run the
+(`flow/route_fix.tcl`). `slew-fix` mends the clock leaves and signal nets that the detailed route
+lengthened past their sizing: on the routed database's own extraction it resizes or splits them
+(`flow/slew_fix.tcl`) and routes their nets again with every other wire kept (`flow/eco_route.tcl`).
+`make eco-extract` and `make eco` run the
 routed repair outside the sign-off chain, after which `make final` runs again on its database. `make
 model` runs the Murphi models outside CI, and `make layout-image-final` draws the final layout. Two
 scripts run by hand: `scripts/gds_points.py` checks that the GDS's flat metal covers given points, and
