@@ -432,8 +432,13 @@ status gives the run that shows the fix, or what is still open.
        ``a87de8c``), and the stage still ended with 9 slew violators at SS on two gate enable nets of
        the response queue (up to 544.7 ps). No net there read over 270 ps before the third round.
        Its incremental route moved them onto longer paths through the queue's hot spot near
-       (118, 25) um, where four gcells are one track over.
+       (118, 25) um, where four gcells are one track over. The slew mend on the routed database
+       (``make slew-fix``, commit ``b6abad6``) sizes the driver of every net over 256 ps at SS on the
+       routed extraction, or splits off its far sinks; on release-6's database it took the worst
+       enable net's AND3x1 to AND3x4 (555.3 to 248.7 ps on the old wires) among 23 nets.
      - release-4 (sign-off's electrical check, own reading of the global routes); the split on
-       release-4's database with fresh global routes; release-5's and release-6's global-route stages
+       release-4's database with fresh global routes; release-5's and release-6's global-route stages;
+       eco-6 (the slew mend, to its detailed route)
      - open: each incremental route in the response queue's hot spot can push nets that the repairs
-       left under the bound over it, which three forms of the repair have not closed
+       left under the bound over it. The slew mend after the detailed route answers that, but its first
+       run (eco-6) wrote no database, so no layout or sign-off has it yet

@@ -11,24 +11,23 @@ Port behaviour is specified in the cni_rx interface, and the sizes and budgets a
 plan. The views themselves are described in cni_rx hand-off views. Corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The block is not signed off. The latest whole run, release-6 (commit ``7d62286``, the repaired RTL
-from an empty build folder; runs/release-6.rst), passes every timing item of sign-off in both modes at
-SS, TT and FF (setup +1.4 ps, hold +3.4 ps) and the port skew check. Its electrical check stays open on
-13 slew violators at SS on two response queue gate enable nets, one clock leaf of the response queue
-reads 181.25 ps of clock slew at TT (60 allowed), and that leaf takes ``core_clk``'s insertion to
-422.8 ps and its skew to 137.4 ps at SS (350 and 80). No release has been cut. The tables below were
-renewed from release-3 (commit ``e1d7299``, from an empty build folder), on the RTL before the three
-repairs of function-6 and routed before the fanout trees and the leaf sizing of release-4, so their
-timing rows are older than the layout; runs/release-6.rst gives release-6's scan chains (4 of 738
-and 4 of 3,661 flops), clocks, Gray buses, drop and power.
+The block is not signed off. The layout handed off is release-6 (commit ``7d62286``, the repaired RTL
+from an empty build folder; runs/release-6.rst). Its sign-off run (signoff 1.6d) ended ``SIGNOFF FAIL``.
+It passes every timing item in both modes at SS, TT and FF (setup +1.4 ps, hold +3.4 ps) and the port
+skew check. The electrical check stays open on 13 slew violators at SS and 4 at TT, on two gate enable
+nets of the response queue. The clocks check fails on the clock slew at TT, 181.25 ps at worst (60
+allowed) on 10 of 17,612 clock pins. The worst pin hangs on one clock leaf of the response queue, and
+that leaf also takes ``core_clk``'s insertion to 422.8 ps and its skew to 137.4 ps at SS (350 and 80).
+No release has been cut.
 
-Every figure that depends on a run names the run that made it. The pin order is release-6's, with
-the same rows as release-4's and release-3's. The M7 use and the tables
-of port timing, scan chains, clocks, hand-off models, Gray buses and power and drop are release-3's. The
-supply strap and M7 stripe positions are set by the flow scripts from the outline. They were read from
-the final database of release-1 (commit ``dd15571``), and the M9 straps and the stripe edges equal those
-of release-3's LEF abstract. The last section says where in the build folder each figure was read.
-Figures of paths through an SRAM rest on the typical-only SRAM models and are estimates.
+Every figure that depends on a run names the run that made it. The result tables are release-6's,
+read from its sign-off, ``make targets``, ``make scan-shift``, ``make handoff`` and ``make
+port-timing``. The pin
+order is release-6's, with the same rows as release-4's and release-3's. The supply strap and M7 stripe
+positions are set by the flow scripts from the outline. They were read from the final database of
+release-1 (commit ``dd15571``), and the M9 straps and the stripe edges equal those of release-6's LEF
+abstract. The last section says where in the build folder each figure was read. Figures of paths
+through an SRAM rest on the typical-only SRAM models and are estimates.
 
 Outline
 -------
@@ -138,47 +137,47 @@ Slack in the table is setup at SS and hold at FF, in functional mode.
      - Run
    * - Mesh outputs against 470 ps
      - slack >= 0
-     - +121.2 ps
-     - +36.9 ps
-     - Worst at ``mreq_data[314]`` (SS) and ``mrsp_data[47]`` (FF). 419 of the 642 outputs are timed,
+     - +125.3 ps
+     - +36.2 ps
+     - Worst at ``mrsp_data[314]`` (SS) and ``mrsp_data[73]`` (FF). 419 of the 642 outputs are timed,
        the other 223 are tied to a constant
-     - release-3
+     - release-6
    * - ``mreq_ready`` into the block
      - slack >= 0
-     - +1.8 ps
-     - +25.9 ps
-     - To ``u_request_port/port_data[8]`` (SS) and ``u_request_port/data_valid`` (FF)
-     - release-3
+     - +28.7 ps
+     - +15.5 ps
+     - To ``u_request_port/port_data[11]`` (SS) and ``u_request_port/data_valid`` (FF)
+     - release-6
    * - ``mrsp_ready`` into the block
      - slack >= 0
-     - +2.6 ps
-     - +23.4 ps
-     - To ``u_response_port/data_payload[218]`` (SS) and ``u_response_port/phase[1]`` (FF)
-     - release-3
+     - +6.8 ps
+     - +13.6 ps
+     - To ``u_response_port/data_payload[200]`` (SS) and ``u_response_port/data_valid`` (FF)
+     - release-6
    * - Transmit port outputs against 425 ps
      - slack >= 0
-     - +86.7 ps
-     - +56.3 ps
-     - Worst at ``tx_ack_sequence[5]`` (SS) and ``tx_credit_return[4]`` (FF)
-     - release-3
+     - +143.5 ps
+     - +65.0 ps
+     - Worst at ``tx_ack_sequence[5]`` (SS) and ``tx_credit_return[7]`` (FF)
+     - release-6
    * - Lane inputs against 400 ps and 40 ps
      - slack >= 0
-     - +360.0 ps
-     - +10.1 ps
-     - Worst of the four lanes, ``lane1_valid`` (SS) and ``lane0_data[52]`` (FF)
-     - release-3
+     - +360.7 ps
+     - +17.6 ps
+     - Worst of the four lanes, ``lane1_valid`` (SS) and ``lane2_data[58]`` (FF)
+     - release-6
    * - ``core_clk`` port register skew about the mean
      - 47.05 ps
-     - 32.7 ps
-     - 24.7 ps
-     - ``u_response_port/data_payload[253]`` (SS) and ``data_payload[42]`` (FF), of 505 port registers
-     - release-3
+     - 32.8 ps
+     - 25.1 ps
+     - ``u_response_port/data_meta[9]`` at both corners, of 504 port registers
+     - release-6, sign-off
    * - Mean ``core_clk`` arrival at its registers
      -
-     - 307.6 ps
-     - 199.5 ps
+     - 299.3 ps
+     - 193.4 ps
      -
-     - release-3
+     - release-6, sign-off
 
 Sign-off reports only the worst paths of each mode and corner, so the slack of each port group is
 measured by ``scripts/port_timing.tcl`` (``make port-timing``). It runs one OpenROAD session for each
@@ -186,15 +185,13 @@ corner with that corner's libraries, reads the final database and the flow's ext
 (``6_final.spef``) and then ``constraints/func.sdc``, so that the port budgets take their reference pin
 from the extracted clock tree. For each group it prints the worst setup and hold slack with the port and
 the register at the other end. It fails if a group matches no port or has no path, or if an input file
-is missing. The slack rows above come from this script on release-3's final database, and the mean
-arrival that it prints equals sign-off's. The skew row is sign-off's own figure.
+is missing. The slack rows above come from this script on release-6's final database, and the mean
+arrival that it prints (299.3 ps at SS, 193.4 ps at FF) equals sign-off's.
 
-Sign-off's worst paths and its slack of each endpoint agree with every slack row to 0.01 ps. Its worst
-output setup at SS is ``tx_ack_sequence[5]`` at +86.7 ps, its worst output hold at FF is
-``mrsp_data[47]`` at +36.9 ps, and its SS setup report lists ``mreq_ready`` to ``port_data[8]`` at
-+1.8 ps and ``lane1_valid`` at +360.0 ps. Both ready inputs now pass at SS, where release-1 missed by
-0.5 ps on ``mrsp_ready``, but with less than 3 ps of margin. Port register skew passes at every corner
-(27.5 ps at TT), and the lane clocks' port registers lie within 17.0 ps of their means.
+Sign-off's slack of each output endpoint equals the output rows, and its worst listed paths from
+``mrsp_ready`` (+6.8 ps) and ``mreq_ready`` (+28.7 ps) at SS equal the ready rows. ``mrsp_ready`` has
+the least margin of any port. Port register skew passes at every corner (27.8 ps at TT on
+``core_clk``), and the lane clocks' port registers lie within 20.0 ps of their means.
 
 Transmit block port (west)
 --------------------------
@@ -252,30 +249,44 @@ Eight chains, each in one clock domain, so no chain needs a lockup latch:
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 14 18 26 26 16
+   :widths: 12 16 24 12 20 16
 
    * - Chain
      - Clock
      - Contents
      - Flops
+     - ``scan_out[k]`` against ``scan_in[k]``
      - Run
    * - 0 to 3
      - ``rx_clk0`` to ``rx_clk3``
      - One lane's rx flops, in the lane's region
-     - 739 each
-     - release-3
+     - 738 each
+     - Not inverted
+     - release-6
    * - 4 to 7
      - ``core_clk``
      - Core flops in four balanced chains
-     - 3,661 in chains 4 to 6, 3,660 in chain 7
-     - release-3
+     - 3,661 each
+     - Inverted
+     - release-6
 
 Every flop is a scan flop except the twelve reset synchronizer cells and the four lane reset flops (with an
-asynchronous set), which stay out of the chains.
-ASAP7's scan flop has only an inverted output, so a chain inverts once for each flop. Chains 0 to 6 are
-of odd length and invert, and chain 7 does not. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it.
-The lengths were traced on the final netlist of release-3 (17,599 scan flops, all on a chain) by ``make
-scan-shift``, which then shifted 253 bits through every chain at 250 MHz. They equal release-1's.
+asynchronous set), which stay out of the chains. Each lane chain is one flop shorter than in release-3,
+because since function-6 the lane's reset level is held on one of those four flops. ``scan_in[k]`` feeds
+chain k and ``scan_out[k]`` ends it.
+
+ASAP7's scan flop has only an inverted output, and every link runs from one flop's ``QN`` to the next
+flop's ``SI``, so each flop inverts the shifted bit once. A buffer that repair puts on a link keeps the
+polarity, and an inverter on a link would add one more inversion. A chain therefore inverts when its
+flops and link inverters add up to an odd number, and the polarity can change with any netlist change
+that moves a chain's length by one. In release-6 no link holds an inverter, so the polarity follows the
+length alone. A bit shifted into chains 0 to 3 leaves ``scan_out`` unchanged after 738 shifts, one shifted
+into chains 4 to 7 leaves it inverted after 3,661 shifts, and the flop at position n of a chain
+(counted from ``scan_in``, starting at 1) holds the bit inverted n - 1 times. The lengths, the
+inversions and the order of the flops were traced on the final netlist of release-6 (17,596 scan flops,
+all on a chain) by ``make scan-shift``, which then shifted 253 bits through every chain at 250 MHz and
+matched them with these polarities. A tester must take the polarity of each chain from the trace of the
+netlist that it tests.
 
 During shift the tester (or the top's test controller) must:
 
@@ -346,43 +357,47 @@ targets are 350 ps of insertion and 80 ps of skew in every domain.
      - FF skew
      - Run
    * - ``core_clk``
-     - 382.9 ps (fail)
-     - 90.8 ps (fail)
-     - 261.9 ps
-     - 74.7 ps
-     - release-3
+     - 422.8 ps (fail)
+     - 137.4 ps (fail)
+     - 282.2 ps
+     - 102.5 ps (fail)
+     - release-6 (``make targets``)
    * - ``rx_clk0``
-     - 154.5 ps
-     - 28.1 ps
-     - 108.4 ps
-     - 25.5 ps
-     - release-3
+     - 159.0 ps
+     - 32.7 ps
+     - 103.0 ps
+     - 21.3 ps
+     - release-6 (``make targets``)
    * - ``rx_clk1``
-     - 165.0 ps
-     - 34.3 ps
-     - 103.5 ps
-     - 19.5 ps
-     - release-3
+     - 169.0 ps
+     - 33.4 ps
+     - 108.8 ps
+     - 18.9 ps
+     - release-6 (``make targets``)
    * - ``rx_clk2``
-     - 150.1 ps
-     - 25.6 ps
-     - 101.1 ps
-     - 21.7 ps
-     - release-3
+     - 162.0 ps
+     - 33.3 ps
+     - 104.3 ps
+     - 21.2 ps
+     - release-6 (``make targets``)
    * - ``rx_clk3``
-     - 145.6 ps
-     - 21.9 ps
-     - 97.2 ps
-     - 19.2 ps
-     - release-3
+     - 157.3 ps
+     - 31.9 ps
+     - 100.1 ps
+     - 20.0 ps
+     - release-6 (``make targets``)
 
-``core_clk`` misses the insertion target (382.9 ps) and the skew target (90.8 ps) at SS, and meets both
-at FF. Every lane clock meets both targets at both corners.
+``core_clk`` misses the insertion target (422.8 ps) and the skew target (137.4 ps) at SS and the skew
+target (102.5 ps) at FF. Its latest sink at both corners is
+``u_response_queue/g_response.g_entry[97].stored_slot[1]``, on the leaf of the gate copy
+``u_response_queue/g_response.g_entry[97].u_gate/u_icg_clone2``, the leaf that holds the worst clock
+slew at TT. Every lane clock meets both targets at both corners.
 
 For the mesh stop and the transmit block, the figure to balance against is the mean ``core_clk`` arrival
-at its registers (307.6 ps at SS and 199.5 ps at FF in release-3, in the port timing table), not the
-insertion. The hand-off Liberty models carry the earliest and latest insertion of each clock pin for the
-top's timing, and the clock-to-output of each output at the constraints' 10 fF load:
+at its registers (299.3 ps at SS and 193.4 ps at FF in release-6's sign-off, in the port timing table),
+not the insertion. The hand-off Liberty models carry the earliest and latest insertion of each clock pin
+for the top's timing, and the clock-to-output of each output at the constraints' 10 fF load (rising and
+falling output, interpolated in the model's load table):
 
 .. list-table:: Hand-off models
    :header-rows: 1
@@ -393,27 +408,28 @@ top's timing, and the clock-to-output of each output at the constraints' 10 fF l
      - FF (``cni_rx_fast.lib``)
      - Run
    * - ``core_clk`` insertion of the rising edge, earliest to latest
-     - 242.0 to 341.2 ps
-     - 162.4 to 240.7 ps
-     - release-3
+     - 237.5 to 379.4 ps
+     - 156.2 to 260.2 ps
+     - release-6 (``make handoff``)
    * - ``rx_clk0`` to ``rx_clk3`` insertion of the rising edge, earliest to latest
-     - 98.6 to 146.0 ps
-     - 64.4 to 98.5 ps
-     - release-3
+     - 99.4 to 150.8 ps
+     - 65.7 to 98.8 ps
+     - release-6 (``make handoff``)
    * - Mesh outputs, clock-to-output
-     - 399.3 to 607.1 ps
-     - 247.4 to 383.2 ps
-     - release-3
+     - 393.9 to 583.1 ps
+     - 241.0 to 370.2 ps
+     - release-6 (``make handoff``)
    * - Transmit port outputs, clock-to-output
-     - 428.7 to 648.6 ps
-     - 265.8 to 438.0 ps
-     - release-3
+     - 433.1 to 588.3 ps
+     - 267.9 to 392.2 ps
+     - release-6 (``make handoff``)
 
 The 223 mesh outputs that are tied to a constant have no arc. The models' insertion is written without
-the OCV derates, so it reads below the insertion in the table above, which carries them. In release-3's
-``make handoff`` every model stayed within its limits of flat timing at SS, TT and FF, and the plain
-constraints of both modes matched ``constraints/func.sdc`` and ``constraints/shift.sdc`` at every port,
-with a largest difference of 0.0005 ps.
+the OCV derates, so it reads below the insertion in the table above, which carries them. In release-6's
+``make handoff`` every model stayed within its limits of flat timing at SS, TT and FF (-14.7 to +0.0 ps
+at SS against -20 and +2 ps), the plain constraints of both modes matched ``constraints/func.sdc`` and
+``constraints/shift.sdc`` at every port with a largest difference of 0.0005 ps, and its six bad-input
+cases failed as required.
 
 Gray buses
 ----------
@@ -438,29 +454,29 @@ The limits are 120 ps of skew and 600 ps of delay for every bus at both corners.
      - FF delay
      - Run
    * - ``g_lane[0].u_front_end``
-     - 72.9 ps
-     - 146.0 ps
-     - 41.8 ps
-     - 73.8 ps
-     - release-3
+     - 58.7 ps
+     - 120.3 ps
+     - 27.4 ps
+     - 60.0 ps
+     - release-6 (``make targets``)
    * - ``g_lane[1].u_front_end``
-     - 59.8 ps
-     - 107.1 ps
-     - 34.0 ps
-     - 54.6 ps
-     - release-3
+     - 68.1 ps
+     - 111.6 ps
+     - 36.1 ps
+     - 56.2 ps
+     - release-6 (``make targets``)
    * - ``g_lane[2].u_front_end``
-     - 50.8 ps
-     - 102.9 ps
-     - 27.1 ps
-     - 51.8 ps
-     - release-3
+     - 67.3 ps
+     - 115.9 ps
+     - 39.9 ps
+     - 58.2 ps
+     - release-6 (``make targets``)
    * - ``g_lane[3].u_front_end``
-     - 47.1 ps
-     - 97.9 ps
-     - 26.0 ps
-     - 49.4 ps
-     - release-3
+     - 48.2 ps
+     - 95.4 ps
+     - 27.0 ps
+     - 48.5 ps
+     - release-6 (``make targets``)
 
 Every bus meets both limits at both corners.
 
@@ -545,7 +561,7 @@ horizontally, and M6 and M8 are joined through M7 straps in the block's own two 
        They join M6 to M8 and are not for the top
 
 These straps are drawn by ``flow/pdn.tcl`` from the outline and do not change with a run. The
-positions above are read from the final database of release-1. The M9 supply pins of release-3's LEF
+positions above are read from the final database of release-1. The M9 supply pins of release-6's LEF
 abstract are the same 46 straps of each rail.
 
 The static drop was computed with the supply fed at fixed points on the M9 straps
@@ -553,7 +569,7 @@ The static drop was computed with the supply fed at fixed points on the M9 strap
 array with a bump of each rail every 50 um in x and y, the VDD and VSS arrays offset by 25 um, anchored
 at the die's lower-left corner, and a bump pad of 16 um. Each bump feeds every M9 strap of its rail under
 its pad. This gives VDD bumps at x = 25, 75, ... 275 um and y = 25, 75, 125 um (18 bumps, 45 points) and
-VSS bumps at x = 50, 100, ... 250 um and y = 50, 100 um (10 bumps, 28 points). Release-3's drop was
+VSS bumps at x = 50, 100, ... 250 um and y = 50, 100 um (10 bumps, 28 points). Release-6's drop was
 computed from these 45 and 28 points. The requirements give no bump map, so the top must either feed the
 block at these points or have the drop computed again from its own.
 
@@ -567,34 +583,35 @@ block at these points or have the drop computed again from its own.
      - Run
    * - Static drop, VDD
      - 3% of 0.7 V
-     - 2.00%, at the request queue's register file
-     - release-3
+     - 2.01%, at the request queue's register file
+     - release-6, sign-off
    * - Static drop, VSS
      - 3% of 0.7 V
      - 2.86%, at the request queue's register file
-     - release-3
+     - release-6, sign-off
    * - Power on the sustained workload at TT
      -
      - 120.6 mW
-     - release-3
+     - release-6, sign-off
    * - Of it in the ten SRAMs
      -
      - 85.3 mW
-     - release-3
+     - release-6, sign-off
    * - SRAM power assumed by the requirements
      -
      - 5 mW per ``fakeram_256x128`` and 3 mW per ``fakeregfile_128x64``, 38 mW for the ten
      - requirements
    * - SRAM power counted by sign-off (Liberty power plus the assumption)
      -
-     - 8.85 to 8.87 mW per register file, 8.02 to 8.06 mW per bank
-     - release-3
+     - 8.85 to 8.87 mW per register file, 8.02 to 8.05 mW per bank
+     - release-6, sign-off
 
-Both drops peak at ``u_request_queue/u_high`` (14 mV on VDD, 20 mV on VSS). The block's drop is measured
-from ideal sources at those points, so the drop of the top's grid and bumps adds to it. The 3% limit
-must be shared between the block and the top. With 2.86% on VSS the block leaves the top almost nothing
-of it. The share has not been set. The SRAM figures are the requirements' assumption, not models of the
-macros, so the macro share of the power and the drop near the north row are estimates.
+In release-6 both drops peak at ``u_request_queue/u_high`` (14.1 mV on VDD, 20 mV on VSS). The block's
+drop is measured from ideal sources at those points, so the drop of the top's grid and bumps adds to it.
+The 3% limit must be shared between the block and the top. With 2.86% on VSS the block leaves the top
+almost nothing of it. The share has not been set. The SRAM figures are the requirements' assumption,
+not models of the macros, so the macro share of the power and the drop near the north row are
+estimates.
 
 Routing over the block
 ----------------------
@@ -619,13 +636,13 @@ above M6, because M8 and M9 carry the supply.
    * - Reserved tracks
      - 97 M7 tracks in each stripe (pitch 64 nm), 1,455 of the 4,354 tracks (33.4%)
      - ``flow/floorplan.tcl``
-   * - Block's M7 use of its own two thirds
-     - 41.02% of the tracks, none in the reserved third
-     - release-3
+   * - Block's M7 use
+     - 38.88% of the 4,354 tracks carry a signal or power wire of the block, none in the reserved third
+     - release-6 (``make targets``)
 
 The stripes lie at the same x positions in every copy placed in R0. They are read from the final database
-of release-1 and follow from the outline alone. The open M7 gaps of release-3's LEF abstract have the
-same edges.
+of release-1 and follow from the outline alone. The open M7 gaps of release-6's LEF abstract have the
+same edges, and none of the block's own M7 shapes in it falls inside a stripe.
 
 .. list-table:: Stripe positions (um from the die's west edge)
    :header-rows: 1
@@ -729,6 +746,7 @@ Open:
   with that miss added to ``signoff/pending``, which holds release-6's rows, its clocks and electrical
   checks are open (runs/release-6.rst). No release bars have run on it.
 - Setup and hold pass in both modes at every corner in release-6 (+1.4 ps at SS, +3.4 ps hold).
+- ``mrsp_ready`` has only 6.8 ps of setup slack at SS into the block (release-6).
 - Clock slew at TT (181.25 ps against 60 ps on 10 of 17,612 clock pins, one response queue gate copy's
   leaf) and data slew (13 pins over 0.32 ns at SS, 4 at TT) are open (release-6).
 - ``core_clk`` misses its insertion (422.8 ps) and skew (137.4 ps) targets at SS and its skew at FF
@@ -744,9 +762,12 @@ Open:
 Sources of the figures
 ----------------------
 
-release-3 ran from a clean checkout in a build folder of its own (``build/`` below). The figures marked
-release-3 were read from it as follows, and the strap and stripe positions from release-1's build folder
-in the same places. The others come from the records of their runs.
+Release-6 ran in a build folder of its own (``build/`` below), with ``make final`` and ``make signoff``
+at commit ``7d62286`` from the global-route stage of a folder that started empty at ``a87de8c``. The
+figures marked release-6 were read from that folder as follows. Its sign-off report and the checks of
+``make handoff`` name the same final database, ``6_final.odb`` with SHA-256
+``f705b1e62f7ecef24c52f5ed61d8a0710c9b7aecb74df6cae8bd9521eb39af43``. The strap and stripe positions
+were read in the same places in release-1's build folder. The others come from the records of their runs.
 
 .. list-table::
    :header-rows: 1
@@ -761,19 +782,27 @@ in the same places. The others come from the records of their runs.
        in ``make handoff``
    * - Port slack of each port group
      - Port timing
-     - ``make port-timing`` (``scripts/port_timing.tcl``), run after the release in a build folder of
-       its own on ``build/flow/results/asap7/cni_rx/base/6_final.odb`` and ``6_final.spef``. It writes
-       one line for each group, corner and check to ``port_timing_slow.txt`` and
-       ``port_timing_fast.txt`` among that folder's reports. Sign-off's worst paths are in
-       ``build/signoff/cni_rx/timing/func/SS/setup.rpt`` and ``FF/hold.rpt``, and the slack of each
-       endpoint in ``sta.tsv`` beside them
+     - ``make port-timing`` (``scripts/port_timing.tcl``) on
+       ``build/flow/results/asap7/cni_rx/base/6_final.odb`` and ``6_final.spef``. It writes one line
+       for each group, corner and check, and the mean ``core_clk`` arrival, to ``port_timing_slow.txt``
+       and ``port_timing_fast.txt`` in ``build/flow/reports/asap7/cni_rx/base``, and its logs to
+       ``port_timing_slow.log`` and ``port_timing_fast.log`` in ``build/flow/logs/asap7/cni_rx/base``.
+       For release-6 it ran on the same build folder after sign-off, one session a corner on 8 threads
+   * - Sign-off's output slack and input bounds
+     - Port timing
+     - The ``slack`` lines (endpoint, startpoint and slack) of
+       ``build/signoff/cni_rx/timing/func/SS/sta.tsv`` and ``FF/sta.tsv``. Sign-off's worst paths are in
+       ``setup.rpt`` and ``hold.rpt`` beside them
    * - Port register skew and the mean ``core_clk`` arrival
      - Port timing
-     - ``report.json``, check ``clocks``, items ``port_skew`` by mode, corner and clock
+     - ``build/signoff/cni_rx/report.json``, check ``clocks``, items ``port_skew`` by mode, corner and
+       clock, and the figures ``clock_arrival_core_clk_func_SS_ns`` and
+       ``clock_arrival_core_clk_func_FF_ns``
    * - Static drop and power
      - Power and drop
      - ``report.json``, checks ``ir`` and ``power``, and the Liberty power of each SRAM in
-       ``build/signoff/cni_rx/power/instances.tsv``
+       ``build/signoff/cni_rx/power/instances.tsv``, to which sign-off adds ``power.macro_mw`` of
+       ``signoff/cni_rx.limits.toml``
    * - Clock insertion and skew of each clock
      - Clock insertion and skew
      - ``build/targets/targets.txt`` (``clock_insertion_ps`` and ``clock_skew_ps`` by clock and corner),
@@ -781,24 +810,28 @@ in the same places. The others come from the records of their runs.
        ``clock_tree_fast.log``
    * - Insertion and clock-to-output carried by the timing models
      - Insertion delay
-     - ``build/handoff/cni_rx_slow.lib`` and ``cni_rx_fast.lib`` (``min_clock_tree_path`` and
-       ``max_clock_tree_path`` of each clock pin, ``rising_edge`` tables read at 10 fF), and the checks
-       of ``make handoff`` in ``build/own_checks.log``
+     - ``build/handoff/cni_rx_slow.lib`` and ``cni_rx_fast.lib`` (``cell_rise`` of the
+       ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, and ``cell_rise`` and
+       ``cell_fall`` of each output's ``rising_edge`` arc on ``core_clk``, interpolated at 10 fF), and the
+       checks of ``make handoff`` in ``build/own_checks.log``
    * - Gray bus skew and delay
      - Gray buses
      - ``build/targets/targets.txt`` (``gray_skew_ps`` and ``gray_delay_ps`` by bus and corner), each
        bit in ``gray_bus_slow.log`` and ``gray_bus_fast.log`` beside the clock logs
-   * - Scan chain lengths
+   * - Scan chain lengths and polarity
      - Scan chains
-     - ``build/sim/scan_shift/run/trace.log`` (one ``chain`` line each), also in ``build/own_checks.log``
+     - ``build/sim/scan_shift/run/trace.log`` (one ``chain`` line each, with its flops and inversions),
+       the order of the flops in each chain in ``chains.txt`` beside it, and the shift of each chain with
+       its polarity in ``sim.log``. The trace and shift lines are also in ``build/own_checks.log``
    * - Supply straps and M7 stripes
      - Power, Reserved M7 stripes
      - The special wires of ``VDD`` and ``VSS`` and the M7 obstructions of release-1's
        ``build/flow/results/asap7/cni_rx/base/6_final.odb``, compared with the M9 supply pins and the
-       M7 obstructions of release-3's ``build/handoff/cni_rx.lef``
+       M7 obstructions of release-6's ``build/handoff/cni_rx.lef``
    * - M7 use of the block
      - Reserved M7 stripes
-     - ``build/targets/targets.txt`` (``m7_block_track_pct``, ``m7_reserved_tracks_with_signal``)
+     - ``build/targets/targets.txt`` (``m7_block_track_pct``, ``m7_reserved_tracks_with_signal``), with
+       the track count in ``m7_tracks.log`` beside the clock logs
    * - Verdict
      - Introduction, Estimates and open items
      - ``report.json`` (``verdict``) and the last line of the sign-off run

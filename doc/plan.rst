@@ -753,8 +753,9 @@ repair step after the tree, with their case analysis lifted.
 
 In ``shift`` all five clocks run at 4.0 ns with ``scan_en`` and ``scan_mode`` high, and ``scan_en`` opens
 every clock gate. The longest chain shifts in about 15 us. No chain ends on the first stage of a
-synchronizer. ASAP7's scan flop has only QN, so every chain inverts, and the shift simulation through
-each chain allows for that.
+synchronizer. ASAP7's scan flop has only QN, so each flop inverts the shifted bit and a chain of odd
+length inverts as a whole. The shift simulation takes each chain's polarity from its trace of the
+netlist.
 
 Floorplan
 ---------

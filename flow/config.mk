@@ -243,9 +243,8 @@ export SLEW_FIX_DATA_SLEW = 256
 export SLEW_FIX_SPLIT = 30
 export SLEW_FIX_BUFFER = BUFx4f_ASAP7_75t_L
 # The detailed route of the mended nets stops after SLEW_FIX_END_ITERATION
-# passes and what it leaves is mended as make route-fix does. Its first run
-# on release-6's database took passes 0 to 10 (1 h) from 2,677 violations
-# to 51 and held 1 from pass 32 to pass 43, where it was stopped.
+# passes, and what it leaves is mended as make route-fix does. On
+# release-6's database one short stood from pass 32 on (eco-6).
 SLEW_FIX_END_ITERATION = 33
 
 # FLAVOUR SWAP

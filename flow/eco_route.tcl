@@ -50,9 +50,12 @@ set records [read_drc_report $report]
 utl::info FLW 1006 "[llength $records] violations left by the detailed route of $from."
 
 # MEND
+# The router's database is kept first, so that a failed mend does not cost
+# the route.
 if {[llength $records] > 0} {
   set block [ord::get_db_block]
   file copy -force $report $::env(REPORTS_DIR)/${stem}_drt_drc.rpt
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_drt.odb
   set nets [dict create]
   set moved [dict create]
   foreach record $records {
@@ -65,7 +68,12 @@ if {[llength $records] > 0} {
       if {[dict exists $moved $inst]} {
         continue
       }
-      set step [move_one_site $block $inst]
+      # A cell with no free site inside its nets' guides stays, and only
+      # the nets are routed again (run eco-6).
+      if {[catch {move_one_site $block $inst} step]} {
+        utl::warn FLW 1007 "Cell [$inst getName] stays: $step"
+        continue
+      }
       dict set moved $inst 1
       utl::info FLW 943 "Cell [$inst getName] ([[$inst getMaster] getName]) moved by $step database units."
       foreach iterm [$inst getITerms] {

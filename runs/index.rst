@@ -395,6 +395,17 @@ count unless the row says sign-off.
        copy's leaf, which sets ``core_clk``'s 422.8 ps insertion and 137.4 ps skew at SS; port skew
        passes; 824,232 um of wire
      - :doc:`release-6`
+   * - eco-6
+     - ``make slew-fix`` (commit ``b6abad6``) on release-6's routed database: 6 clock leaves over 65 ps
+       at SS resized or split, 23 nets over 256 ps at SS mended, 83 nets routed again
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 2,677 in the router's first pass; 1 M2 short from pass 32 on; the mend's cell move found no free
+       site and no database was written
+     - no layout; release-6 remains the layout
+     - :doc:`eco-6`
 
 Build and CI times
 ------------------
@@ -405,7 +416,8 @@ and later release-2 on the same 15 cores, synthesis to global placement took 24 
 its repair 13, global routing with its repair 43, detailed routing about 95 (14 threads) and the
 flavour swaps and fill cells 14. Release-2's detailed routing took 25 minutes for its first pass
 alone. Sign-off took 22 minutes in release-1. ``make eco`` took 3 h 31 min in eco-4, outside the
-chain.
+chain. In eco-6 the slew mend's extraction and repair took about 8 minutes and its detailed route of
+83 nets 1 h 32 min over 33 passes on 14 threads.
 
 Release-5 (commit ``86bb0a4``) started at 15:26 from an empty build folder: synthesis to the placed
 design 25 minutes, its repair and the tree 8, the tree repair 47 (to 16:46), the first global-route stage

@@ -72,22 +72,20 @@ test for each that fails on the earlier RTL, and bench, coverage, mutants, the f
 and the latency check pass on the repaired RTL. The four-state reset check had judged only 28 of its
 29 control bits, leaving `mreq_valid` out (function-6); it now checks all 29.
 
-The layout of the repaired RTL is release-6 (runs/release-6.rst), a new run from an empty build folder:
-synthesis to global routing with the flow of commit `a87de8c`, then the detailed route, its mend and the
-final stages at commit `7d62286`. The detailed router stops after 25 passes and left one M2 short,
-which `make route-fix` removed by moving one cell a site and routing 15 nets again; the flavour swap
-then took setup from -52.6 ps to +1.45 ps. Sign-off (`make signoff SIGNOFF_ARGS=--record`, signoff 1.6d)
-ended SIGNOFF FAIL: 26 checks pass, among them setup (+1.4 ps) and hold (+3.4 ps) in both modes at SS,
-TT and FF, routing, DRC, LVS, the drop, the RTL proof, gate-level simulation and power. The electrical
-check is open on 13 slew violators at SS, and the clocks check fails on a clock slew of 181.25 ps at TT
+The layout of the repaired RTL is release-6 (runs/release-6.rst, commit `7d62286`). Its sign-off
+(`make signoff SIGNOFF_ARGS=--record`, signoff 1.6d) ended SIGNOFF FAIL. 26 checks pass, among them
+setup (+1.4 ps) and hold (+3.4 ps) in both modes at SS, TT and FF, routing, DRC, LVS, the drop, the
+RTL proof, gate-level simulation and power. The clocks check fails on 181.25 ps of clock slew at TT
 (60 allowed) on one gate copy's leaf of the response queue, which also sets `core_clk`'s insertion and
-skew. With that miss and the new figures written into `signoff/pending`, `signoff run --only
-clocks,electrical` gives the verdict stated in runs/release-6.rst.
+skew, and the electrical check is open on 13 slew violators at SS. These figures are worse than
+release-4's, so release-6 regresses on them. Both come from leaves and nets that were sized on the
+global routes and then lengthened by the detailed route. `make slew-fix` mends such leaves and nets on
+the routed database, but its first run (eco-6) wrote no database, so no layout has it yet.
 
 | Open item | Best figure | Cause | Next step |
 |---|---|---|---|
-| Clock slew at TT, `core_clk` insertion and skew | 181.25 ps at TT against 60 on 10 clock pins; insertion 422.8 ps at SS (350), skew 137.4 ps at SS and 102.5 ps at FF (80) (release-6). Release-4's tree read 58.5 ps of clock slew, 363.6 and 82.0 ps at SS | the detailed route of the leaf of `u_response_queue/g_response.g_entry[97].u_gate/u_icg_clone2` (ICGx3, five registers over 12 x 22 um) through the hot spot near (118, 25) um; the leaf resize on the global routes had held it under 70 ps at SS | a scripted stage on the routed database that sizes up or splits that gate copy's leaf and routes its nets again, then sign-off of the clocks again; the rest of the tree keeps release-4's misses at SS (X-tree stages and the delay buffers ahead of early branches, after three trunk forms in cts-5 and cts-6) |
-| Slew at SS and TT | 13 pins at SS, worst 0.5553 ns (0.32 allowed), 4 at TT, none at FF (release-6, sign-off) | two gate enable nets of the response queue (`start[127]`, `start[27]`) that the incremental route of the last split round moved onto longer paths through the hot spot near (118, 25) um (design review, closure row 17) | a repair bound below the limit for the queue's nets, or less cell density in the hot spot, judged at the global route |
+| Clock slew at TT, `core_clk` insertion and skew | Release-6: 181.25 ps at TT against 60 on 10 clock pins; insertion 422.8 ps at SS (350); skew 137.4 ps at SS and 102.5 ps at FF (80). Release-4's tree read 58.5 ps of clock slew, 363.6 and 82.0 ps at SS, 67.4 ps at FF | the detailed route of the leaves of `u_response_queue/g_response.g_entry[97].u_gate/u_icg_clone2` (217.4 ps at SS, 157 um of wire for five registers) and `g_entry[48]`'s `u_icg_clone2` (160.3 ps) through the hot spot near (118, 25) um | `make slew-fix` again (it splits both leaves and resizes four more), then `make final` and sign-off; its route takes about 1 h 40 min. The rest of the tree keeps release-4's insertion miss at SS, about 353 ps at its latest sinks (eco-6) |
+| Slew at SS and TT | Release-6: 13 pins at SS, worst 0.5553 ns (0.32 allowed), 4 at TT, none at FF (sign-off). Release-4: 12 pins at SS, worst 0.406 ns | gate enable nets of the response queue (`start[127]`, `start[27]`, `start[13]`) that the incremental route of the last split round moved through the hot spot (design review, closure row 17) | `make slew-fix`: it resizes their AND3x1 drivers (555.3 ps to 248.7 ps at SS on the old wires) and 20 more drivers of nets over 256 ps |
 
 The pending rows hold these misses. CI (`.ci/run`) took 1,337 s on a clean clone of commit `607315c`.
 
@@ -99,16 +97,18 @@ the drop, the RTL proof and the gate-level simulation passing.
 
 Also open:
 
-- **Routed repair.** Release-6 does not use the routed repair. Its scripts (`flow/eco.tcl`,
-  `flow/eco_route.tcl`, `flow/no_access_retry.sh` (then `flow/eco_route.sh`), `make eco-extract` and
-  `make eco`) stay in the tree outside the sign-off chain and CI. They last ran in eco-5, with the
-  `flow/eco.tcl` of commit `7fcf581`, on the database of release-1's flow rebuilt at commit `1d375e4`,
-  to legalization (leaf resizing and splitting at the same depth, port register leaf trim and move). No
-  route or sign-off ran on it. The nets its own edits change keep stale parasitics during its repair.
-- **Route mend.** In the router's reloaded view of the routed database the first pass of `make
-  route-fix` counted 500 to 557 violations over M2 to M7 while it had only 10 to 15 nets to route, and
-  two of its attempts stopped on pins without an access point on nets it had not touched (release-6).
-  It ended clean on its third attempt; the cause of those counts was not looked into.
+- **Routed repair.** Release-6 does not use the routed repair (`flow/eco.tcl`, `make eco-extract`
+  and `make eco`). It stays in the tree outside the sign-off chain and CI. It last ran in eco-5, with
+  the `flow/eco.tcl` of commit `7fcf581`, on the database of release-1's flow rebuilt at commit
+  `1d375e4`, to legalization. Since then its leaf and far-sink procedures have moved to
+  `flow/net_repair.tcl` and its detailed route (`flow/eco_route.tcl`) is shared with `make slew-fix`;
+  the routed repair has not run since. The nets its own edits change keep stale parasitics during its
+  repair.
+- **Reloaded routes.** When the detailed router takes up a routed database, its first pass counts far
+  more violations than the nets it routes again: 500 to 557 for 10 to 15 nets in release-6's `make
+  route-fix`, and 2,677 for 83 nets in eco-6, which took 1 h 32 min over 33 passes. Two route-fix
+  attempts also stopped on pins without an access point on nets they had not touched. The cause was
+  not looked into, and it sets the time of every stage that routes nets again.
 - **Test aim.** `disable_last_flit` aims half 1 at the last cycle up by latencies it measures. Run after
   all ten other tests in one simulation it missed that cycle in every trial and failed its own check;
   alone, first in its run and after each of six other tests singly it lands (function-6).
@@ -116,17 +116,13 @@ Also open:
   directly, so a lane reset asserted just before an `rx_clk` edge can leave the write pointer partly
   updated. The flush sets the pointer to zero before the core reads it again. This was found by
   reading the RTL and has no test.
-- **Integration notes.** The pin order is release-6's (the same rows as release-4's); their port timing,
-  scan chain, clock, Gray bus, hand-off model and power tables are still release-3's. Release-6's scan
-  chains (4 of 738 and 4 of 3,661 flops) and clock figures are in this README and runs/release-6.rst.
-  `make port-timing` has not run on release-6.
 - **Mutant survivors.** Mutants 0, 19, 90, 101 and 104 survive because no test at the ports can tell
   them from the design (function-2).
 - **Macro power.** Sign-off counts 85.3 mW for the ten SRAMs, where the plan's power budget assumed
   38 mW. The drop passes with it.
 - **Repeated helpers.** The split's pin position, centre and halving procedures in
-  `flow/grt_repair.tcl` repeat those of `flow/eco.tcl`. One shared file for both is open; it changes
-  the global-route stage's stamp.
+  `flow/grt_repair.tcl` repeat those of `flow/net_repair.tcl`. Sharing them changes the global-route
+  stage's stamp and reruns every stage after it, so it waits for the next whole run.
 - **`split_write_queue`.** Two register map flops have no reset (design review, closure row 11). The
   reset X simulation passes.
 
@@ -169,14 +165,14 @@ the recovery.
 The four lane write pointers are the only Gray buses (plan, section Clocks and crossings). Skew is the
 spread of the arrivals at the first synchronizer flop of one bus, taken against the clock at each flop.
 Delay runs from the launch flop's clock pin to the first flop's D pin. `make targets` measures both on
-sign-off's SS and FF extractions. The figures are release-3 (commit `e1d7299`)'s.
+sign-off's SS and FF extractions. The figures are release-6's (commit `7d62286`).
 
 | Gray bus | Skew at SS | Skew at FF | Delay at SS | Delay at FF |
 |---|---|---|---|---|
-| lane 0 (`g_lane[0].u_front_end`) | 72.9 ps | 41.8 ps | 146.0 ps | 73.8 ps |
-| lane 1 (`g_lane[1].u_front_end`) | 59.8 ps | 34.0 ps | 107.1 ps | 54.6 ps |
-| lane 2 (`g_lane[2].u_front_end`) | 50.8 ps | 27.1 ps | 102.9 ps | 51.8 ps |
-| lane 3 (`g_lane[3].u_front_end`) | 47.1 ps | 26.0 ps | 97.9 ps | 49.4 ps |
+| lane 0 (`g_lane[0].u_front_end`) | 58.7 ps | 27.4 ps | 120.3 ps | 60.0 ps |
+| lane 1 (`g_lane[1].u_front_end`) | 68.1 ps | 36.1 ps | 111.6 ps | 56.2 ps |
+| lane 2 (`g_lane[2].u_front_end`) | 67.3 ps | 39.9 ps | 115.9 ps | 58.2 ps |
+| lane 3 (`g_lane[3].u_front_end`) | 48.2 ps | 27.0 ps | 95.4 ps | 48.5 ps |
 | Limit | 120 ps | 120 ps | 600 ps | 600 ps |
 
 ## Building and testing
