@@ -75,7 +75,13 @@ Not done
 
 - No routed database, final stage, sign-off or ``make targets`` came of this run; every figure above
   is from the mend's own reading.
-- The cause of the 2,677 violations in the reloaded view was not looked into. It is the same effect as
-  the 500 to 557 of ``make route-fix`` in release-6, and it sets the stage's time.
-- The next run of ``make slew-fix`` repeats this route to pass 33 (the route is the same at 14
-  threads) and then mends the short with the new rule.
+- Where the router's first pass finds its violations was read in part. On release-6's untouched
+  routed database (no net unrouted, one pass of the stock settings on 14 threads) it counted 209 M2
+  spacing violations, nearly all on clock trunk nets against the supply rails or their neighbours,
+  and 0 with the non-default rule taken off the 128 nets that carry it. Sign-off's DRC passes those
+  wires. ``flow/eco_route.tcl`` now takes the rule off every net that keeps its wires for the route and
+  puts it back before writing (commit ``49685c5``). A third run of the stage with that change counted
+  2,344 violations in its first pass (against 2,677) and was stopped at landing in its second pass, so
+  most of the count comes from the 83 nets themselves, for a reason not looked into.
+- The next run of ``make slew-fix`` starts again from the mend, and its route is no longer the one
+  above, since the trunk rule is off.

@@ -84,10 +84,10 @@ the routed database, but its first run (eco-6) wrote no database, so no layout h
 
 | Open item | Best figure | Cause | Next step |
 |---|---|---|---|
-| Clock slew at TT, `core_clk` insertion and skew | Release-6: 181.25 ps at TT against 60 on 10 clock pins; insertion 422.8 ps at SS (350); skew 137.4 ps at SS and 102.5 ps at FF (80). Release-4's tree read 58.5 ps of clock slew, 363.6 and 82.0 ps at SS, 67.4 ps at FF | the detailed route of the leaves of `u_response_queue/g_response.g_entry[97].u_gate/u_icg_clone2` (217.4 ps at SS, 157 um of wire for five registers) and `g_entry[48]`'s `u_icg_clone2` (160.3 ps) through the hot spot near (118, 25) um | `make slew-fix` again (it splits both leaves and resizes four more), then `make final` and sign-off; its route takes about 1 h 40 min. The rest of the tree keeps release-4's insertion miss at SS, about 353 ps at its latest sinks (eco-6) |
+| Clock slew at TT, `core_clk` insertion and skew | Release-6: 181.25 ps at TT against 60 on 10 clock pins; insertion 422.8 ps at SS (350); skew 137.4 ps at SS and 102.5 ps at FF (80). Release-4's tree read 58.5 ps of clock slew, 363.6 and 82.0 ps at SS, 67.4 ps at FF | the detailed route of the leaves of `u_response_queue/g_response.g_entry[97].u_gate/u_icg_clone2` (217.4 ps at SS, 157 um of wire for five registers) and `g_entry[48]`'s `u_icg_clone2` (160.3 ps) through the hot spot near (118, 25) um | `make slew-fix` again (it splits both leaves and resizes four more), then `make final` and sign-off; its route took 1 h 32 min in eco-6. The rest of the tree keeps release-4's insertion miss at SS, about 353 ps at its latest sinks (eco-6) |
 | Slew at SS and TT | Release-6: 13 pins at SS, worst 0.5553 ns (0.32 allowed), 4 at TT, none at FF (sign-off). Release-4: 12 pins at SS, worst 0.406 ns | gate enable nets of the response queue (`start[127]`, `start[27]`, `start[13]`) that the incremental route of the last split round moved through the hot spot (design review, closure row 17) | `make slew-fix`: it resizes their AND3x1 drivers (555.3 ps to 248.7 ps at SS on the old wires) and 20 more drivers of nets over 256 ps |
 
-The pending rows hold these misses. CI (`.ci/run`) took 1,337 s on a clean clone of commit `607315c`.
+The pending rows hold these misses. CI (`.ci/run`) took 1,824 s on a clean clone of commit `49685c5`, at low priority beside a detailed route.
 
 Closed are the specification and review table, both Murphi models, the full-size RTL (frozen at
 `e1aff3b`, with the changes since each given with its reason in the plan's section RTL freeze), the
@@ -106,9 +106,13 @@ Also open:
   repair.
 - **Reloaded routes.** When the detailed router takes up a routed database, its first pass counts far
   more violations than the nets it routes again: 500 to 557 for 10 to 15 nets in release-6's `make
-  route-fix`, and 2,677 for 83 nets in eco-6, which took 1 h 32 min over 33 passes. Two route-fix
-  attempts also stopped on pins without an access point on nets they had not touched. The cause was
-  not looked into, and it sets the time of every stage that routes nets again.
+  route-fix`, and 2,677 for 83 nets in eco-6, which took 1 h 32 min over 33 passes. On release-6's
+  untouched routed database the first pass counts 209 M2 spacing violations, nearly all on clock trunk
+  nets beside the supply rails, and none with the trunk rule taken off those nets, so the slew mend's
+  route now takes it off the nets that keep their wires. That only brought eco-6's first pass from
+  2,677 to 2,344 violations; where the rest come from was not looked into, and it sets the time of
+  every stage that routes nets again. `make route-fix` still routes with the rule on. Two of its
+  attempts also stopped on pins without an access point on nets they had not touched.
 - **Test aim.** `disable_last_flit` aims half 1 at the last cycle up by latencies it measures. Run after
   all ten other tests in one simulation it missed that cycle in every trial and failed its own check;
   alone, first in its run and after each of six other tests singly it lands (function-6).
