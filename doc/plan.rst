@@ -921,8 +921,9 @@ Closure plan
   are fixed in the RTL while placed WNS is worse than 5% of the period (47 ps).
 - Repair at both corners. Hold is fixed at FF, with room for about five buffers at each SRAM input
   (50 ps of hold at the macro pins).
-- On the routed database, before the fill, cells on failing setup paths take their SLVT twin and cells
-  on failing hold paths their RVT twin (``flow/vt_swap.tcl``). The twins keep outline and pin shapes,
+- On the routed database, before the fill, cells on setup paths with less than 2 ps of slack take their
+  SLVT twin, five paths to each endpoint a round, in rounds until none is left or none of their cells
+  can change, and cells on failing hold paths take their RVT twin (``flow/vt_swap.tcl``). The twins keep outline and pin shapes,
   so no wire is redone (run eco-2). The swaps run outside incremental global routing, whose end
   destroys the wires of every net whose cells changed, and the stage stops if any signal net has lost
   its wires (run route-7). Misses that need new cells go to the routed repair (``flow/eco.tcl``,

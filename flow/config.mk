@@ -248,14 +248,19 @@ export SLEW_FIX_BUFFER = BUFx4f_ASAP7_75t_L
 SLEW_FIX_END_ITERATION = 33
 
 # FLAVOUR SWAP
-# Flavour swap rounds on the routed database (flow/vt_swap.tcl), each over
-# the worst path to every failing endpoint: SLVT for setup where a cell's
-# output keeps 10 ps of hold slack, then RVT for hold where it keeps 30 ps
-# of setup slack. Release-6's rounds 1 to 4 left -52.6, -17.1, -13.3, -9.1
-# and -5.7 ps on the flow's extraction, still gaining 3 to 4 ps a round, so
-# they run up to eight times; a round that finds no failing endpoint ends them.
-export VT_SWAP_ROUNDS = 8
+# Flavour swap rounds on the routed database (flow/vt_swap.tcl): SLVT for
+# setup where a cell's output keeps 10 ps of hold slack, then RVT for hold
+# where it keeps 30 ps of setup slack. Each setup round takes the worst
+# VT_SWAP_ENDPOINT_PATHS paths to every endpoint under VT_SWAP_SETUP_MARGIN
+# ps, and the rounds go on until none is under it or none of their cells
+# can change, up to VT_SWAP_ROUNDS. With one path an endpoint, release-6's
+# rounds gained 3 to 4 ps a round at u_data_buffer/g_pair[1].word_high_q[105]
+# and needed seven to reach +1.45 ps. The margin covers the difference
+# between the flow's extraction and sign-off's (0.05 ps in release-6).
+export VT_SWAP_ROUNDS = 20
 export VT_SWAP_PATHS = 5000
+export VT_SWAP_ENDPOINT_PATHS = 5
+export VT_SWAP_SETUP_MARGIN = 2
 export VT_SWAP_HOLD_GUARD = 10
 export VT_SWAP_SETUP_GUARD = 30
 

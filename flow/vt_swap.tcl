@@ -21,8 +21,9 @@ report_tns
 # SWAP TO SLVT
 # Cells on failing setup paths take their SLVT twin. The twins have the
 # same outline and pin shapes, so the routing stands as it is and no cell
-# moves. A cell whose output has less than VT_SWAP_HOLD_GUARD ps of hold
-# slack keeps its flavour, since the swap speeds up its hold paths too.
+# moves. A cell whose output, or whose endpoint pin, has less than
+# VT_SWAP_HOLD_GUARD ps of hold slack keeps its flavour, since the swap
+# speeds up its hold paths and changes the register's hold time.
 set block [ord::get_db_block]
 set hold_guard $::env(VT_SWAP_HOLD_GUARD)
 
@@ -83,13 +84,18 @@ proc output_slack {inst min_max} {
   return $worst
 }
 
+# The cells on the paths, and the endpoint pins among their inputs. An
+# endpoint's register swaps too: its twin's setup and hold times differ by a
+# few ps, so its endpoint pin must keep the same guard on the other check as
+# its outputs do. Clock gates and cells that drive a clock keep theirs.
 proc path_cells {paths} {
+  global endpoint_pins
   set cells [dict create]
+  array unset endpoint_pins
   foreach path $paths {
-    # The endpoint's own cell keeps its flavour, and with it its setup and
-    # hold times.
-    foreach point [lrange [get_property $path points] 0 end-1] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} {
         continue
       }
@@ -98,8 +104,27 @@ proc path_cells {paths} {
         dict set cells [$inst getName] $inst
       }
     }
+    set end [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $end]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      lappend endpoint_pins([[$iterm getInst] getName]) [get_full_name $end]
+    }
   }
   return $cells
+}
+
+proc endpoint_slack {name min_max} {
+  global endpoint_pins
+  set worst 1e6
+  if {[info exists endpoint_pins($name)]} {
+    foreach pin_name $endpoint_pins($name) {
+      set slack [get_property [get_pins $pin_name] slack_$min_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 # Slacks are read before any swap of a round, since each swap makes the
@@ -112,7 +137,7 @@ proc swap_round {cells suffix check guard} {
     if {![info exists twins($key)]} {
       set twins($key) [twin [$inst getMaster] $suffix]
     }
-    if {$twins($key) eq "" || [output_slack $inst $check] < $guard} {
+    if {$twins($key) eq "" || [output_slack $inst $check] < $guard || [endpoint_slack $name $check] < $guard} {
       continue
     }
     lappend chosen [list $inst $twins($key)]
@@ -125,23 +150,30 @@ proc swap_round {cells suffix check guard} {
 
 # No global_route -start_incremental around the swaps: its end destroys
 # the detailed wires of every net whose cells changed (run route-7).
+# Rounds aim at VT_SWAP_SETUP_MARGIN ps, and go on until no endpoint is
+# under it, no cell on their paths can change or VT_SWAP_ROUNDS is reached.
+# Each takes the VT_SWAP_ENDPOINT_PATHS worst paths to every endpoint, since
+# the next path to the same endpoint is often only a few ps behind.
+# Slacks and margins are in the libraries' unit, ps.
+set setup_margin $::env(VT_SWAP_SETUP_MARGIN)
 array set twins {}
 set swapped 0
+set failing 0
 for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max 0 \
-    -group_path_count $::env(VT_SWAP_PATHS) -endpoint_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin \
+    -group_path_count $::env(VT_SWAP_PATHS) -endpoint_path_count $::env(VT_SWAP_ENDPOINT_PATHS) -sort_by_slack]
+  set failing [llength $paths]
+  if {$failing == 0} {
     break
   }
   set count [swap_round [path_cells $paths] SL min $hold_guard]
   incr swapped $count
-  utl::info FLW 992 "Setup round $round: [llength $paths] failing endpoints, $count cells to SLVT."
+  utl::info FLW 992 "Setup round $round: $failing paths under $::env(VT_SWAP_SETUP_MARGIN) ps, $count cells to SLVT."
   report_worst_slack -max
   if {$count == 0} {
     break
   }
 }
-
 # SWAP TO RVT
 # Cells on failing hold paths take their slower RVT twin where setup
 # keeps VT_SWAP_SETUP_GUARD ps at their outputs.
@@ -162,6 +194,11 @@ for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
   }
 }
 utl::info FLW 993 "$swapped cells swapped to SLVT for setup, $slowed to RVT for hold."
+set paths [find_timing_paths -path_delay max -slack_max $setup_margin \
+  -group_path_count $::env(VT_SWAP_PATHS) -endpoint_path_count 1 -sort_by_slack]
+if {[llength $paths] > 0} {
+  utl::warn FLW 995 "[llength $paths] endpoints stay under the $::env(VT_SWAP_SETUP_MARGIN) ps setup margin after the swaps, worst [format %.2f [get_property [lindex $paths 0] slack]] ps."
+}
 
 report_worst_slack -max
 report_worst_slack -min
