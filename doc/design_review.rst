@@ -438,7 +438,9 @@ status gives the run that shows the fix, or what is still open.
        enable net's AND3x1 to AND3x4 (555.3 to 248.7 ps on the old wires) among 23 nets.
      - release-4 (sign-off's electrical check, own reading of the global routes); the split on
        release-4's database with fresh global routes; release-5's and release-6's global-route stages;
-       eco-6 (the slew mend, to its detailed route)
+       eco-6 (the slew mend, to its detailed route); release-7 (the slew mend to sign-off)
      - open: each incremental route in the response queue's hot spot can push nets that the repairs
-       left under the bound over it. The slew mend after the detailed route answers that, but its first
-       run (eco-6) wrote no database, so no layout or sign-off has it yet
+       left under the bound over it. The slew mend after the detailed route answers that for the nets
+       it reads: in release-7 it took the clock slew at TT to 58.0 ps and sign-off's slew violators
+       at SS from 13 to 7, but the 7 left lie on the enable of a gate copy that the mend itself resized
+       and routed again (0.3959 ns at worst)

@@ -11,7 +11,12 @@ Port behaviour is specified in the cni_rx interface, and the sizes and budgets a
 plan. The views themselves are described in cni_rx hand-off views. Corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The block is not signed off. The layout handed off is release-6 (commit ``7d62286``, the repaired RTL
+The layout that the flow now builds is release-7 (runs/release-7.rst), whose sign-off ended ``SIGNOFF
+OPEN`` with setup 0.58 ps short at SS on one clock gate copy's enable and 7 slew pins at SS, and whose
+hand-off views ``make handoff`` writes. The figures below were not read again from it: they are
+release-6's, as the rest of this section says.
+
+The block is not signed off. The layout of these notes is release-6 (commit ``7d62286``, the repaired RTL
 from an empty build folder; runs/release-6.rst). Its sign-off run (signoff 1.6d) ended ``SIGNOFF FAIL``.
 It passes every timing item in both modes at SS, TT and FF (setup +1.4 ps, hold +3.4 ps) and the port
 skew check. The electrical check stays open on 13 slew violators at SS and 4 at TT, on two gate enable

@@ -406,6 +406,21 @@ count unless the row says sign-off.
        site and no database was written
      - no layout; release-6 remains the layout
      - :doc:`eco-6`
+   * - release-7
+     - the flow of ``d54e129`` (``make slew-fix`` after ``make route-fix``) from an empty build folder,
+       equal to release-6 through the route-fix; the slew mend's route with the trunk rule off; flavour
+       swap rounds of ``3fa168b`` (to 2 ps, five paths an endpoint, registers included); to sign-off with
+       ``--record``. A setup mend in the slew mend was tried and dropped (-9.32 ps)
+     - -0.58 at sign-off (1 endpoint, a clock gate copy's enable); -1.26 with ``d54e129``'s eight
+       rounds; -9.4 after the global-route repair
+     - -0.58 at sign-off
+     - +3.8 at sign-off
+     - none in the final congestion report
+     - 0 after ``make route-fix``; the slew mend's route 2,344 in its first pass, 0 after 13; sign-off
+       drc passes
+     - clock slew 58.0 ps at TT (passes); 7 slew violators at SS; ``core_clk`` 365.6 ps insertion and
+       80.1 ps skew at SS; 824,534 um of wire; SIGNOFF OPEN
+     - :doc:`release-7`
 
 Build and CI times
 ------------------
@@ -418,6 +433,12 @@ flavour swaps and fill cells 14. Release-2's detailed routing took 25 minutes fo
 alone. Sign-off took 22 minutes in release-1. ``make eco`` took 3 h 31 min in eco-4, outside the
 chain. In eco-6 the slew mend's extraction and repair took about 8 minutes and its detailed route of
 83 nets 1 h 32 min over 33 passes on 14 threads.
+
+Release-7 started at 07:28 from an empty build folder on a new machine: synthesis 3 minutes, the placed
+design at 07:43 (global placement 8 min 5 s), the tree repair to 08:11, the global-route stage to 08:42,
+detailed routing 58 min 17 s on 14 threads, ``make route-fix`` 09:41 to 10:25 (three attempts), ``make
+slew-fix`` 10:25 to 10:49 (its route 16 min 7 s), the flavour swap, fill and final stages about 8
+minutes, and sign-off 24 minutes with the own checks beside it, then ``make targets`` about 2.
 
 Release-5 (commit ``86bb0a4``) started at 15:26 from an empty build folder: synthesis to the placed
 design 25 minutes, its repair and the tree 8, the tree repair 47 (to 16:46), the first global-route stage
