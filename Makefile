@@ -221,12 +221,17 @@ port-timing: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which make release reads.
 SIGNOFF_OUT = build/signoff/cni_rx
 SIGNOFF_ARGS ?=
-# The simulations and the views run beside sign-off, and the targets after
-# it, since they read its extractions.
+# The simulations, the views and the port timing run beside sign-off, and
+# the targets after it, since they read its extractions. The four-state
+# check runs on the synthesized netlist and again on the final one.
 OWN_CHECKS_LOG = build/own_checks.log
+FINAL_NETLIST = build/sim/netlists/6_final.v
 signoff: final
 	status=0; \
-	( $(MAKE) scan-shift x-sim latency handoff > $(OWN_CHECKS_LOG) 2>&1 ) & own=$$!; \
+	( status=0; \
+	  $(MAKE) -k scan-shift x-sim latency handoff port-timing || status=1; \
+	  $(MAKE) x-sim XSIM_NETLIST=$(FINAL_NETLIST) XSIM_BUILD=build/sim/x_sim_final || status=1; \
+	  exit $$status ) > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
 	signoff run signoff/cni_rx.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(OWN_CHECKS_LOG); \

@@ -14,8 +14,9 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
-# LVT carries the flops, clock tree and port drivers. SLVT is for repair
-# only. RVT is loaded for the two cells that the RTL instantiates by name
+# LVT carries the flops, the clock trees as built and port drivers. SLVT
+# is for repair, and for the core_clk tree on the routed database (FLAVOUR
+# SWAP). RVT is loaded for the two cells that the RTL instantiates by name
 # (ICGx1 and DFFASRHQNx1), and barred everywhere else.
 export ASAP7_USE_VT = LVT SLVT RVT
 
@@ -257,6 +258,16 @@ SLEW_FIX_END_ITERATION = 33
 # rounds gained 3 to 4 ps a round at u_data_buffer/g_pair[1].word_high_q[105]
 # and needed seven to reach +1.45 ps. The margin covers the difference
 # between the flow's extraction and sign-off's (0.05 ps in release-6).
+# Ahead of the rounds, the whole tree of each clock in VT_SWAP_CLOCK_TREES
+# takes SLVT. Built in LVT, release-7's core_clk tree had 365.6 ps of
+# insertion and 80.1 ps of skew at SS (limits 350 and 80), and its last
+# setup miss ended on a clock gate copy's enable, which the rounds leave
+# alone. On release-7's final database and sign-off parasitics, the swap of
+# its 2,719 cells gave 316.9 ps and 69.6 ps at SS, 230.6 ps and 62.6 ps at
+# FF, setup -0.58 to +10.40 ps at SS and hold +3.49 to +6.27 ps at FF in
+# func. The lane trees pass their limits in LVT (169.5 ps of insertion at
+# most) and keep it.
+export VT_SWAP_CLOCK_TREES = core_clk
 export VT_SWAP_ROUNDS = 20
 export VT_SWAP_PATHS = 5000
 export VT_SWAP_ENDPOINT_PATHS = 5

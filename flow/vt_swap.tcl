@@ -148,6 +148,65 @@ proc swap_round {cells suffix check guard} {
   return [llength $chosen]
 }
 
+# CLOCK TREES TO SLVT
+# Every cell of the trees of the clocks in VT_SWAP_CLOCK_TREES (buffers
+# and clock gates whose output drives a clock net and whose inputs only
+# those clocks reach) takes its SLVT twin, ahead of the setup rounds, which
+# leave cells that drive a clock alone. The whole tree changes at once, so
+# that its branches stay balanced. The rounds' hold guard does not apply
+# here: the hold rounds below judge the result.
+proc tree_clocks {inst} {
+  set clocks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL"} {
+      foreach clock [get_property $pin clocks] {
+        lappend clocks [get_name $clock]
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+array set twins {}
+set tree_swaps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![drives_clock $inst]} {
+    continue
+  }
+  set clocks [tree_clocks $inst]
+  if {[llength $clocks] == 0} {
+    continue
+  }
+  set ours 1
+  foreach clock $clocks {
+    if {$clock ni $::env(VT_SWAP_CLOCK_TREES)} {
+      set ours 0
+    }
+  }
+  if {!$ours} {
+    continue
+  }
+  set key "[[$inst getMaster] getName]/SL"
+  if {![info exists twins($key)]} {
+    set twins($key) [twin [$inst getMaster] SL]
+  }
+  if {$twins($key) ne ""} {
+    lappend tree_swaps [list $inst $twins($key)]
+  } elseif {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    utl::warn FLW 908 "[$inst getName] ([[$inst getMaster] getName]) has no SLVT twin and keeps its flavour."
+  }
+}
+foreach pair $tree_swaps {
+  [lindex $pair 0] swapMaster [lindex $pair 1]
+}
+utl::info FLW 909 "[llength $tree_swaps] cells of the $::env(VT_SWAP_CLOCK_TREES) tree to SLVT."
+report_worst_slack -max
+report_worst_slack -min
+
 # No global_route -start_incremental around the swaps: its end destroys
 # the detailed wires of every net whose cells changed (run route-7).
 # Rounds aim at VT_SWAP_SETUP_MARGIN ps, and go on until no endpoint is
@@ -156,7 +215,6 @@ proc swap_round {cells suffix check guard} {
 # the next path to the same endpoint is often only a few ps behind.
 # Slacks and margins are in the libraries' unit, ps.
 set setup_margin $::env(VT_SWAP_SETUP_MARGIN)
-array set twins {}
 set swapped 0
 set failing 0
 for {set round 1} {$round <= $::env(VT_SWAP_ROUNDS)} {incr round} {
