@@ -88,21 +88,38 @@ route-fix: route
 
 # Clock leaves and signal nets that the detailed route lengthened past their
 # sizing are resized or split on the routed database's own extraction
-# (flow/slew_fix.tcl, which writes 5_2_slew_fix_placed.odb), and their nets
-# are routed again with every other wire kept (flow/eco_route.tcl).
+# (flow/slew_fix.tcl), and their nets are routed again with every other
+# wire kept (flow/eco_route.tcl). A second pass mends what the first one's
+# route lengthened, and is routed only where it changed a net.
+SLEW_FIX_PASS = $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/slew_fix.tcl
+SLEW_FIX_REROUTE = $(CURDIR)/flow/eco_route.tcl
 slew-fix: route-fix
 	$(STAMP) $(STAMPS)/slew_fix $(RESULTS)/5_2_slew_fix.odb \
 	  $(STAMPS)/route_fix flow/config.mk#DESIGN flow/config.mk#ROUTING flow/config.mk#SLEW\ FIX flow/extract.tcl \
 	  flow/slew_fix.tcl flow/net_repair.tcl flow/global_route.tcl flow/eco_route.tcl flow/route_fix.tcl flow/route_args.tcl \
 	  flow/no_access_retry.sh flow/wire_check.tcl flow/sram_names.tcl constraints/func.sdc -- \
-	  sh -c 'rm -f $(RESULTS)/5_2_slew_fix.odb $(RESULTS)/5_2_slew_fix_placed.odb && \
+	  sh -c 'rm -f $(RESULTS)/5_2_slew_fix.odb $(RESULTS)/5_2_slew_fix_1.odb $(RESULTS)/5_2_slew_fix_placed.odb \
+	      $(RESULTS)/5_2_slew_fix_2_placed.odb && \
 	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_slew_fix_extract \
 	      EXTRACT_ODB=5_2_route.odb EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_2_slew_fix.spef && \
-	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/slew_fix.tcl RUN_LOG_NAME_STEM=5_2_slew_fix && \
+	    $(SLEW_FIX_PASS) RUN_LOG_NAME_STEM=5_2_slew_fix SLEW_FIX_FROM=5_2_route.odb \
+	      SLEW_FIX_SPEF=5_2_slew_fix.spef SLEW_FIX_TO=5_2_slew_fix_placed.odb SLEW_FIX_PREFIX=slew_fix && \
 	    flow/no_access_retry.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS)/5_2_slew_fix_no_access.txt \
-	      $(CURDIR)/flow/eco_route.tcl 5_2_slew_fix_route $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) \
-	      REROUTE_FROM=5_2_slew_fix_placed.odb REROUTE_TO=5_2_slew_fix.odb REROUTE_STEM=5_2_slew_fix REROUTE_FILL=0 \
-	      REROUTE_END_ITERATION=$(SLEW_FIX_END_ITERATION)'
+	      $(SLEW_FIX_REROUTE) 5_2_slew_fix_route $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) \
+	      REROUTE_FROM=5_2_slew_fix_placed.odb REROUTE_TO=5_2_slew_fix_1.odb REROUTE_STEM=5_2_slew_fix REROUTE_FILL=0 \
+	      REROUTE_END_ITERATION=$(SLEW_FIX_END_ITERATION) && \
+	    $(ORFS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_slew_fix_2_extract \
+	      EXTRACT_ODB=5_2_slew_fix_1.odb EXTRACT_SDC=5_1_grt.sdc EXTRACT_SPEF=5_2_slew_fix_2.spef && \
+	    $(SLEW_FIX_PASS) RUN_LOG_NAME_STEM=5_2_slew_fix_2 SLEW_FIX_FROM=5_2_slew_fix_1.odb \
+	      SLEW_FIX_SPEF=5_2_slew_fix_2.spef SLEW_FIX_TO=5_2_slew_fix_2_placed.odb SLEW_FIX_PREFIX=slew_fix2 && \
+	    if [ -s $(RESULTS)/5_2_slew_fix_2_placed.odb.nets ]; then \
+	      flow/no_access_retry.sh $(BUILD)/logs/asap7/cni_rx/base $(RESULTS)/5_2_slew_fix_2_no_access.txt \
+	        $(SLEW_FIX_REROUTE) 5_2_slew_fix_2_route $(ORFS_RUN) NUM_CORES=$(ROUTE_NUM_CORES) \
+	        REROUTE_FROM=5_2_slew_fix_2_placed.odb REROUTE_TO=5_2_slew_fix.odb REROUTE_STEM=5_2_slew_fix_2 \
+	        REROUTE_FILL=0 REROUTE_END_ITERATION=$(SLEW_FIX_END_ITERATION); \
+	    else \
+	      cp $(RESULTS)/5_2_slew_fix_1.odb $(RESULTS)/5_2_slew_fix.odb; \
+	    fi'
 
 # Setup repair on the routed database by SLVT twins, which keep every
 # wire, then the fill cells.

@@ -19,9 +19,15 @@
 # The new and changed cells are legalized with every other cell locked,
 # incremental global routing gives their nets new guides, and their nets'
 # wires are destroyed; flow/eco_route.tcl routes them again in a session of
-# its own. Writes 5_2_slew_fix_placed.odb.
+# its own.
+# The stage runs it twice, since the reroute lengthens a few nets again:
+# in release-7 two gate enable nets that the first pass left under 256 ps
+# read up to 396 ps at SS once routed. SLEW_FIX_FROM, SLEW_FIX_SPEF and
+# SLEW_FIX_TO name the databases and extraction of a pass, and
+# SLEW_FIX_PREFIX the names of the cells that it adds. The nets that lose
+# their wires are listed in SLEW_FIX_TO with .nets appended.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(SLEW_FIX_FROM) 5_1_grt.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -31,7 +37,7 @@ source $::env(FLOW_DIR)/net_repair.tcl
 set ::rerouted_nets [dict create]
 
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_slew_fix.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(SLEW_FIX_SPEF)
 }
 
 proc slew_report {title} {
@@ -48,7 +54,8 @@ source $::env(FLOW_DIR)/global_route.tcl
 global_route -start_incremental
 
 # CLOCK LEAVES
-clone_clock_leaves $::env(SLEW_FIX_CLOCK_SLEW) slew_fix_leaf 1
+set prefix $::env(SLEW_FIX_PREFIX)
+clone_clock_leaves $::env(SLEW_FIX_CLOCK_SLEW) ${prefix}_leaf 1
 
 # SIGNAL NETS
 # Sizes of a cell: the masters of the same function and flavour (the name
@@ -139,7 +146,7 @@ foreach entry $slow {
   }
   $driver swapMaster $master
   set added [split_far_sinks $net [sink_iterms $net] $::env(SLEW_FIX_SPLIT) $::env(SLEW_FIX_SPLIT) \
-    $::env(SLEW_FIX_BUFFER) slew_fix_far_ "[format %.1f $worst] ps at SS"]
+    $::env(SLEW_FIX_BUFFER) ${prefix}_far_ "[format %.1f $worst] ps at SS"]
   if {$added == 0} {
     utl::error FLW 1002 "[$net getName] ([format %.1f $worst] ps at SS): no larger size meets $limit ps\
       and no sink lies over $::env(SLEW_FIX_SPLIT) um from its driver."
@@ -153,4 +160,9 @@ legalize_changed $before
 set touched [destroy_touched_wires $before]
 global_route -end_incremental
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_slew_fix_placed.odb
+set list [open $::env(RESULTS_DIR)/$::env(SLEW_FIX_TO).nets w]
+foreach name [lsort [dict keys $touched]] {
+  puts $list $name
+}
+close $list
+orfs_write_db $::env(RESULTS_DIR)/$::env(SLEW_FIX_TO)
