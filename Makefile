@@ -121,8 +121,9 @@ slew-fix: route-fix
 	      cp $(RESULTS)/5_2_slew_fix_1.odb $(RESULTS)/5_2_slew_fix.odb; \
 	    fi'
 
-# Setup repair on the routed database by SLVT twins, which keep every
-# wire, then the fill cells.
+# The core_clk tree, then the cells of failing setup paths, take their
+# SLVT twins on the routed database, which keep every wire; then the fill
+# cells.
 fill: slew-fix
 	$(STAMP) $(STAMPS)/fill $(RESULTS)/5_3_fillcell.odb \
 	  $(STAMPS)/slew_fix flow/config.mk#DESIGN flow/config.mk#FLAVOUR\ SWAP flow/extract.tcl flow/vt_swap.tcl \

@@ -291,9 +291,11 @@ status gives the run that shows the fix, or what is still open.
      - Serious
      - A clock structure of our own: one leaf driver for every register (gate copy or matched buffer),
        sized to one delay, branch buffers, an X-tree trunk with equal wires at each level, delay buffers
-       ahead of early branches, clock nets on M4 to M6 (commit ``f4a8fb9``).
-     - cts-6
-     - see cts-6
+       ahead of early branches, clock nets on M4 to M6 (commit ``f4a8fb9``). On the routed database
+       the whole tree takes SLVT ahead of the setup repair (commit ``dd3091b``).
+     - cts-6; release-8
+     - passes in release-8: 316.2 ps and 68.9 ps at SS, 230.6 ps and 62.6 ps at FF. With the tree in
+       LVT, release-7 read 365.6 ps and 80.1 ps at SS
    * - 5
      - 452 slew and 25 capacitance misses at SS (signoff-4), the worst 638 ps at a scan SI pin. No repair
        ran on global-route parasitics.
@@ -301,8 +303,9 @@ status gives the run that shows the fix, or what is still open.
      - Scan links are stitched by clock leaf and macro column, so no link crosses a macro. Slew,
        capacitance, setup and hold are repaired on the global routes in bounded passes
        (``flow/grt_repair.tcl``).
-     - place-4 (316 and 15 violators to 5 and 0 on the global routes)
-     - fixed at global route; sign-off waits for the next whole run
+     - place-4 (316 and 15 violators to 5 and 0 on the global routes), release-8 (sign-off's electrical
+       check)
+     - fixed; no slew or capacitance violator at sign-off in release-8
    * - 6
      - The mesh output registers sat south of the data SRAMs, and their nets crossed about 90 um of macro
        on weak cells (``mrsp_data[175]``, -112.5 ps on route-7's global routes).
@@ -393,8 +396,8 @@ status gives the run that shows the fix, or what is still open.
        splits such nets while cells can still move, and a global-route slew margin of 30% in place of
        20% (commit ``e1d7299``). The routed repair runs slew and setup repair on the extracted routes.
      - eco-5, release-3 (12 slew violators at SS, 2 at TT, none at FF, against 84, 81 and 89),
-       release-4 (12 at SS, 8 at TT, 6 at FF, all on two nets, see row 17)
-     - open, better; see rows 16 and 17
+       release-4 (12 at SS, 8 at TT, 6 at FF, all on two nets, see row 17), release-8 (none)
+     - fixed in release-8; see rows 16 and 17
    * - 16
      - The fanout limit of row 15 strung its buffers in series behind the placement buffers on the flit
        kind and flit body nets from ``u_link_control`` to the tracker's match: nine buffers from 0.42 to
@@ -435,12 +438,13 @@ status gives the run that shows the fix, or what is still open.
        (118, 25) um, where four gcells are one track over. The slew mend on the routed database
        (``make slew-fix``, commit ``b6abad6``) sizes the driver of every net over 256 ps at SS on the
        routed extraction, or splits off its far sinks; on release-6's database it took the worst
-       enable net's AND3x1 to AND3x4 (555.3 to 248.7 ps on the old wires) among 23 nets.
+       enable net's AND3x1 to AND3x4 (555.3 to 248.7 ps on the old wires) among 23 nets. Its route
+       lengthens a few nets again, so a second pass mends what the first pass's route left (commit
+       ``a027761``).
      - release-4 (sign-off's electrical check, own reading of the global routes); the split on
        release-4's database with fresh global routes; release-5's and release-6's global-route stages;
-       eco-6 (the slew mend, to its detailed route); release-7 (the slew mend to sign-off)
-     - open: each incremental route in the response queue's hot spot can push nets that the repairs
-       left under the bound over it. The slew mend after the detailed route answers that for the nets
-       it reads: in release-7 it took the clock slew at TT to 58.0 ps and sign-off's slew violators
-       at SS from 13 to 7, but the 7 left lie on the enable of a gate copy that the mend itself resized
-       and routed again (0.3959 ns at worst)
+       eco-6 (the slew mend, to its detailed route); release-7 (one pass to sign-off); release-8 (two
+       passes to sign-off)
+     - passes in release-8: no slew or capacitance violator at any corner (worst 0.256 ns at SS), clock
+       slew 55.8 ps at TT. Release-7's single pass left 7 pins at SS on two gate enable nets that its
+       own route had lengthened (0.3959 ns)

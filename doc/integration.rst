@@ -11,27 +11,26 @@ Port behaviour is specified in the cni_rx interface, and the sizes and budgets a
 plan. The views themselves are described in cni_rx hand-off views. Corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The layout that the flow now builds is release-7 (runs/release-7.rst), whose sign-off ended ``SIGNOFF
-OPEN`` with setup 0.58 ps short at SS on one clock gate copy's enable and 7 slew pins at SS, and whose
-hand-off views ``make handoff`` writes. The figures below were not read again from it: they are
-release-6's, as the rest of this section says.
+The layout of these notes is release-8, built at commit ``a027761`` from the RTL of commit ``5fc3802``
+(run record runs/release-8.rst). Its sign-off run (signoff 1.6d) ended ``SIGNOFF PASS`` with all 28
+checks passed. The project's own checks that ``make signoff`` runs beside it passed as well (scan
+shift, the four-state simulation of the synthesized and of the final netlist, lane-to-queue latency,
+the hand-off views and port timing), and ``make targets`` after it met every target. Setup passes in
+both modes at SS, TT and FF with +3.5 ps at worst (functional mode, SS), and hold with +3.6 ps (shift
+mode, FF). No pin is over the slew limit, the clock slew at TT is 55.8 ps at worst against 60 ps, and
+every clock meets its insertion and skew targets at both corners.
 
-The block is not signed off. The layout of these notes is release-6 (commit ``7d62286``, the repaired RTL
-from an empty build folder; runs/release-6.rst). Its sign-off run (signoff 1.6d) ended ``SIGNOFF FAIL``.
-It passes every timing item in both modes at SS, TT and FF (setup +1.4 ps, hold +3.4 ps) and the port
-skew check. The electrical check stays open on 13 slew violators at SS and 4 at TT, on two gate enable
-nets of the response queue. The clocks check fails on the clock slew at TT, 181.25 ps at worst (60
-allowed) on 10 of 17,612 clock pins. The worst pin hangs on one clock leaf of the response queue, and
-that leaf also takes ``core_clk``'s insertion to 422.8 ps and its skew to 137.4 ps at SS (350 and 80).
-No release has been cut.
+The release bars (``make release``) passed after it (``SIGNOFF PASS``, 29 checks, its record within
+2% of ``runs/signoff.csv``). The layout was not rebuilt from an empty build folder at ``a027761``,
+because the stages up to ``make route-fix`` were kept
+from the folder's earlier build of the same RTL. The other open items and the estimates are listed under
+Estimates and open items.
 
-Every figure that depends on a run names the run that made it. The result tables are release-6's,
-read from its sign-off, ``make targets``, ``make scan-shift``, ``make handoff`` and ``make
-port-timing``. The pin
-order is release-6's, with the same rows as release-4's and release-3's. The supply strap and M7 stripe
-positions are set by the flow scripts from the outline. They were read from the final database of
-release-1 (commit ``dd15571``), and the M9 straps and the stripe edges equal those of release-6's LEF
-abstract. The last section says where in the build folder each figure was read. Figures of paths
+Every figure that depends on a run names the run that made it. The result tables are release-8's, read
+from its sign-off, ``make targets``, ``make scan-shift``, ``make x-sim``, ``make handoff`` and ``make
+port-timing``, and the last section says where in the build folder each figure was read. The pin order
+is release-8's. The supply straps and the M7 stripes are placed by the flow scripts from the outline,
+and their positions below were read from release-8's final database and LEF abstract. Figures of paths
 through an SRAM rest on the typical-only SRAM models and are estimates.
 
 Outline
@@ -80,8 +79,8 @@ overview only. Pins are ordered by edge (south, north, west, east) and then from
 south edges) or the south end (west and east edges). The script fails, and writes nothing, if a pin has
 no placement, lies off the outline, or sits on a layer outside M2 to M7.
 
-The database is the final one of release-6, and the first line below gives its MD5. Every pin row equals
-that of release-4's, release-3's and release-1's final databases.
+The database is the final one of release-8, and the first line below gives its MD5. Every pin row, in
+both tables, equals that of release-7's final database, so the pin order has not moved.
 
 .. include:: pin_order.rst
 
@@ -142,61 +141,63 @@ Slack in the table is setup at SS and hold at FF, in functional mode.
      - Run
    * - Mesh outputs against 470 ps
      - slack >= 0
-     - +125.3 ps
-     - +36.2 ps
+     - +126.3 ps
+     - +37.3 ps
      - Worst at ``mrsp_data[314]`` (SS) and ``mrsp_data[73]`` (FF). 419 of the 642 outputs are timed,
        the other 223 are tied to a constant
-     - release-6
+     - release-8
    * - ``mreq_ready`` into the block
      - slack >= 0
-     - +28.7 ps
-     - +15.5 ps
+     - +36.9 ps
+     - +17.5 ps
      - To ``u_request_port/port_data[11]`` (SS) and ``u_request_port/data_valid`` (FF)
-     - release-6
+     - release-8
    * - ``mrsp_ready`` into the block
      - slack >= 0
-     - +6.8 ps
-     - +13.6 ps
+     - +17.8 ps
+     - +15.8 ps
      - To ``u_response_port/data_payload[200]`` (SS) and ``u_response_port/data_valid`` (FF)
-     - release-6
+     - release-8
    * - Transmit port outputs against 425 ps
      - slack >= 0
-     - +143.5 ps
-     - +65.0 ps
+     - +142.5 ps
+     - +66.0 ps
      - Worst at ``tx_ack_sequence[5]`` (SS) and ``tx_credit_return[7]`` (FF)
-     - release-6
+     - release-8
    * - Lane inputs against 400 ps and 40 ps
      - slack >= 0
-     - +360.7 ps
-     - +17.6 ps
-     - Worst of the four lanes, ``lane1_valid`` (SS) and ``lane2_data[58]`` (FF)
-     - release-6
+     - +360.9 ps
+     - +17.5 ps
+     - Worst of the four lanes, ``lane1_valid`` (SS) and ``lane1_data[60]`` (FF)
+     - release-8
    * - ``core_clk`` port register skew about the mean
      - 47.05 ps
-     - 32.8 ps
-     - 25.1 ps
+     - 29.3 ps
+     - 23.7 ps
      - ``u_response_port/data_meta[9]`` at both corners, of 504 port registers
-     - release-6, sign-off
+     - release-8, sign-off
    * - Mean ``core_clk`` arrival at its registers
      -
-     - 299.3 ps
-     - 193.4 ps
+     - 260.6 ps
+     - 181.3 ps
      -
-     - release-6, sign-off
+     - release-8, sign-off
 
-Sign-off reports only the worst paths of each mode and corner, so the slack of each port group is
-measured by ``scripts/port_timing.tcl`` (``make port-timing``). It runs one OpenROAD session for each
-corner with that corner's libraries, reads the final database and the flow's extraction
-(``6_final.spef``) and then ``constraints/func.sdc``, so that the port budgets take their reference pin
-from the extracted clock tree. For each group it prints the worst setup and hold slack with the port and
-the register at the other end. It fails if a group matches no port or has no path, or if an input file
-is missing. The slack rows above come from this script on release-6's final database, and the mean
-arrival that it prints (299.3 ps at SS, 193.4 ps at FF) equals sign-off's.
+Sign-off keeps only the worst path into each endpoint, so a path from an input port does not show where
+another path into the same register is worse. The slack of each port group is therefore measured by
+``scripts/port_timing.tcl`` (``make port-timing``), which ``make signoff`` runs beside sign-off on the
+same final database. It runs one OpenROAD session for each corner with that corner's libraries, reads
+the final database and the flow's extraction (``6_final.spef``) and then ``constraints/func.sdc``, so
+that the port budgets take their reference pin from the extracted clock tree. For each group it prints
+the worst setup and hold slack with the port and the register at the other end. It fails if a group
+matches no port or has no path, or if an input file is missing. The slack rows above come from this
+script on release-8's final database, and the mean arrival that it prints equals sign-off's.
 
-Sign-off's slack of each output endpoint equals the output rows, and its worst listed paths from
-``mrsp_ready`` (+6.8 ps) and ``mreq_ready`` (+28.7 ps) at SS equal the ready rows. ``mrsp_ready`` has
-the least margin of any port. Port register skew passes at every corner (27.8 ps at TT on
-``core_clk``), and the lane clocks' port registers lie within 20.0 ps of their means.
+Sign-off's worst setup and hold slack of the mesh and transmit outputs, and its worst paths from
+``mreq_ready``, ``mrsp_ready`` and the lane inputs, equal the script's at both corners. In functional
+mode ``mrsp_ready`` has the least setup margin of any port at SS and the least hold margin at FF. Port
+register skew passes at every corner (25.5 ps at TT on ``core_clk``), and the lane clocks' port
+registers lie within 19.9 ps of their means.
 
 Transmit block port (west)
 --------------------------
@@ -267,31 +268,30 @@ Eight chains, each in one clock domain, so no chain needs a lockup latch:
      - One lane's rx flops, in the lane's region
      - 738 each
      - Not inverted
-     - release-6
+     - release-8
    * - 4 to 7
      - ``core_clk``
      - Core flops in four balanced chains
      - 3,661 each
      - Inverted
-     - release-6
+     - release-8
 
-Every flop is a scan flop except the twelve reset synchronizer cells and the four lane reset flops (with an
-asynchronous set), which stay out of the chains. Each lane chain is one flop shorter than in release-3,
-because since function-6 the lane's reset level is held on one of those four flops. ``scan_in[k]`` feeds
-chain k and ``scan_out[k]`` ends it.
+Every flop is a scan flop except the twelve reset synchronizer cells and the four lane reset flops (with
+an asynchronous set), which stay out of the chains. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends
+it.
 
 ASAP7's scan flop has only an inverted output, and every link runs from one flop's ``QN`` to the next
 flop's ``SI``, so each flop inverts the shifted bit once. A buffer that repair puts on a link keeps the
 polarity, and an inverter on a link would add one more inversion. A chain therefore inverts when its
 flops and link inverters add up to an odd number, and the polarity can change with any netlist change
-that moves a chain's length by one. In release-6 no link holds an inverter, so the polarity follows the
-length alone. A bit shifted into chains 0 to 3 leaves ``scan_out`` unchanged after 738 shifts, one shifted
-into chains 4 to 7 leaves it inverted after 3,661 shifts, and the flop at position n of a chain
-(counted from ``scan_in``, starting at 1) holds the bit inverted n - 1 times. The lengths, the
-inversions and the order of the flops were traced on the final netlist of release-6 (17,596 scan flops,
-all on a chain) by ``make scan-shift``, which then shifted 253 bits through every chain at 250 MHz and
-matched them with these polarities. A tester must take the polarity of each chain from the trace of the
-netlist that it tests.
+that moves a chain's length by one. In release-8 no link holds an inverter (the trace counts exactly as
+many inversions as flops on every chain), so the polarity follows the length alone. A bit shifted into
+chains 0 to 3 leaves ``scan_out`` unchanged after 738 shifts, one shifted into chains 4 to 7 leaves it
+inverted after 3,661 shifts, and the flop at position n of a chain (counted from ``scan_in``, starting
+at 1) holds the bit inverted n - 1 times. The lengths, the inversions and the order of the flops were
+traced on the final netlist of release-8 (17,596 scan flops, all on a chain) by ``make scan-shift``,
+which then shifted 253 bits through every chain at 250 MHz and matched them with these polarities. A
+tester must take the polarity of each chain from the trace of the netlist that it tests.
 
 During shift the tester (or the top's test controller) must:
 
@@ -362,47 +362,46 @@ targets are 350 ps of insertion and 80 ps of skew in every domain.
      - FF skew
      - Run
    * - ``core_clk``
-     - 422.8 ps (fail)
-     - 137.4 ps (fail)
-     - 282.2 ps
-     - 102.5 ps (fail)
-     - release-6 (``make targets``)
+     - 316.2 ps
+     - 68.9 ps
+     - 230.6 ps
+     - 62.6 ps
+     - release-8 (``make targets``)
    * - ``rx_clk0``
      - 159.0 ps
      - 32.7 ps
      - 103.0 ps
      - 21.3 ps
-     - release-6 (``make targets``)
+     - release-8 (``make targets``)
    * - ``rx_clk1``
-     - 169.0 ps
-     - 33.4 ps
-     - 108.8 ps
-     - 18.9 ps
-     - release-6 (``make targets``)
+     - 169.2 ps
+     - 33.3 ps
+     - 109.0 ps
+     - 18.8 ps
+     - release-8 (``make targets``)
    * - ``rx_clk2``
      - 162.0 ps
      - 33.3 ps
      - 104.3 ps
      - 21.2 ps
-     - release-6 (``make targets``)
+     - release-8 (``make targets``)
    * - ``rx_clk3``
      - 157.3 ps
      - 31.9 ps
      - 100.1 ps
      - 20.0 ps
-     - release-6 (``make targets``)
+     - release-8 (``make targets``)
 
-``core_clk`` misses the insertion target (422.8 ps) and the skew target (137.4 ps) at SS and the skew
-target (102.5 ps) at FF. Its latest sink at both corners is
-``u_response_queue/g_response.g_entry[97].stored_slot[1]``, on the leaf of the gate copy
-``u_response_queue/g_response.g_entry[97].u_gate/u_icg_clone2``, the leaf that holds the worst clock
-slew at TT. Every lane clock meets both targets at both corners.
+Every clock meets both targets at both corners. At SS the latest ``core_clk`` sink is the register
+``u_response_queue/g_response.g_entry[115].stored_slot[3]`` and the earliest
+``u_data_buffer/g_pair[1].word_low_q[79]``. At FF the latest is the SRAM clock pin
+``u_request_queue/u_high/u_macro/rclk`` and the earliest ``u_link_control/flit_body[103]``.
 
 For the mesh stop and the transmit block, the figure to balance against is the mean ``core_clk`` arrival
-at its registers (299.3 ps at SS and 193.4 ps at FF in release-6's sign-off, in the port timing table),
-not the insertion. The hand-off Liberty models carry the earliest and latest insertion of each clock pin
-for the top's timing, and the clock-to-output of each output at the constraints' 10 fF load (rising and
-falling output, interpolated in the model's load table):
+at its registers (the last row of the port timing table), not the insertion. The hand-off Liberty
+models carry the earliest and latest insertion of each clock pin for the top's timing, and the
+clock-to-output of each output at the constraints' 10 fF load (rising and falling output, interpolated
+in the model's load table):
 
 .. list-table:: Hand-off models
    :header-rows: 1
@@ -413,24 +412,24 @@ falling output, interpolated in the model's load table):
      - FF (``cni_rx_fast.lib``)
      - Run
    * - ``core_clk`` insertion of the rising edge, earliest to latest
-     - 237.5 to 379.4 ps
-     - 156.2 to 260.2 ps
-     - release-6 (``make handoff``)
+     - 205.1 to 279.6 ps
+     - 146.3 to 211.4 ps
+     - release-8 (``make handoff``)
    * - ``rx_clk0`` to ``rx_clk3`` insertion of the rising edge, earliest to latest
-     - 99.4 to 150.8 ps
-     - 65.7 to 98.8 ps
-     - release-6 (``make handoff``)
+     - 99.4 to 151.0 ps
+     - 65.7 to 98.9 ps
+     - release-8 (``make handoff``)
    * - Mesh outputs, clock-to-output
-     - 393.9 to 583.1 ps
-     - 241.0 to 370.2 ps
-     - release-6 (``make handoff``)
+     - 358.3 to 540.8 ps
+     - 229.8 to 357.5 ps
+     - release-8 (``make handoff``)
    * - Transmit port outputs, clock-to-output
-     - 433.1 to 588.3 ps
-     - 267.9 to 392.2 ps
-     - release-6 (``make handoff``)
+     - 394.4 to 549.9 ps
+     - 256.5 to 380.7 ps
+     - release-8 (``make handoff``)
 
 The 223 mesh outputs that are tied to a constant have no arc. The models' insertion is written without
-the OCV derates, so it reads below the insertion in the table above, which carries them. In release-6's
+the OCV derates, so it reads below the insertion in the table above, which carries them. In release-8's
 ``make handoff`` every model stayed within its limits of flat timing at SS, TT and FF (-14.7 to +0.0 ps
 at SS against -20 and +2 ps), the plain constraints of both modes matched ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` at every port with a largest difference of 0.0005 ps, and its six bad-input
@@ -463,25 +462,25 @@ The limits are 120 ps of skew and 600 ps of delay for every bus at both corners.
      - 120.3 ps
      - 27.4 ps
      - 60.0 ps
-     - release-6 (``make targets``)
+     - release-8 (``make targets``)
    * - ``g_lane[1].u_front_end``
-     - 68.1 ps
-     - 111.6 ps
-     - 36.1 ps
-     - 56.2 ps
-     - release-6 (``make targets``)
-   * - ``g_lane[2].u_front_end``
      - 67.3 ps
+     - 111.6 ps
+     - 35.8 ps
+     - 56.2 ps
+     - release-8 (``make targets``)
+   * - ``g_lane[2].u_front_end``
+     - 68.6 ps
      - 115.9 ps
-     - 39.9 ps
+     - 40.6 ps
      - 58.2 ps
-     - release-6 (``make targets``)
+     - release-8 (``make targets``)
    * - ``g_lane[3].u_front_end``
      - 48.2 ps
      - 95.4 ps
      - 27.0 ps
      - 48.5 ps
-     - release-6 (``make targets``)
+     - release-8 (``make targets``)
 
 Every bus meets both limits at both corners.
 
@@ -522,6 +521,11 @@ whether or not the lane clock runs. The raw reset pins are bounded to 600 ps to 
 After a core reset ``tx_link_ready`` stays low for at least 512 core cycles (482 ns) and then rises,
 since the block is empty and the link enabled. Every credit limit is then returned as credits, one pulse
 a cycle per credit type, and the block waits for a replay start with sequence 0.
+
+We checked this on release-8's final netlist with a four-state simulation (``make x-sim``). From the
+fifth core cycle of reset to 700 cycles after ``core_rst_n`` rose, all 29 control output bits were known
+in every cycle, and ``tx_link_ready`` rose 514 core cycles after the release. The mesh data outputs are
+not checked there, and 417 of the 640 were still unknown at the end with their valid low.
 
 The block needs no order between its own resets. Either reset may be asserted and released alone at any
 time, including in mid-traffic, and any port access in the first cycle after a reset ends is taken as in
@@ -566,15 +570,15 @@ horizontally, and M6 and M8 are joined through M7 straps in the block's own two 
        They join M6 to M8 and are not for the top
 
 These straps are drawn by ``flow/pdn.tcl`` from the outline and do not change with a run. The
-positions above are read from the final database of release-1. The M9 supply pins of release-6's LEF
-abstract are the same 46 straps of each rail.
+positions above were read from the special wires of release-8's final database, and the M9 supply pins
+of release-8's LEF abstract are the same 46 straps of each rail.
 
 The static drop was computed with the supply fed at fixed points on the M9 straps
 (``signoff/power_sources.toml``, written by ``scripts/bump_sources.tcl``). We assumed a flip-chip bump
 array with a bump of each rail every 50 um in x and y, the VDD and VSS arrays offset by 25 um, anchored
 at the die's lower-left corner, and a bump pad of 16 um. Each bump feeds every M9 strap of its rail under
 its pad. This gives VDD bumps at x = 25, 75, ... 275 um and y = 25, 75, 125 um (18 bumps, 45 points) and
-VSS bumps at x = 50, 100, ... 250 um and y = 50, 100 um (10 bumps, 28 points). Release-6's drop was
+VSS bumps at x = 50, 100, ... 250 um and y = 50, 100 um (10 bumps, 28 points). Release-8's drop was
 computed from these 45 and 28 points. The requirements give no bump map, so the top must either feed the
 block at these points or have the drop computed again from its own.
 
@@ -589,19 +593,19 @@ block at these points or have the drop computed again from its own.
    * - Static drop, VDD
      - 3% of 0.7 V
      - 2.01%, at the request queue's register file
-     - release-6, sign-off
+     - release-8, sign-off
    * - Static drop, VSS
      - 3% of 0.7 V
-     - 2.86%, at the request queue's register file
-     - release-6, sign-off
+     - 2.87%, at the request queue's register file
+     - release-8, sign-off
    * - Power on the sustained workload at TT
      -
-     - 120.6 mW
-     - release-6, sign-off
+     - 123.1 mW
+     - release-8, sign-off
    * - Of it in the ten SRAMs
      -
-     - 85.3 mW
-     - release-6, sign-off
+     - 85.3 mW, of which 47.3 mW is their Liberty power and 38 mW the assumption below
+     - release-8, sign-off
    * - SRAM power assumed by the requirements
      -
      - 5 mW per ``fakeram_256x128`` and 3 mW per ``fakeregfile_128x64``, 38 mW for the ten
@@ -609,14 +613,15 @@ block at these points or have the drop computed again from its own.
    * - SRAM power counted by sign-off (Liberty power plus the assumption)
      -
      - 8.85 to 8.87 mW per register file, 8.02 to 8.05 mW per bank
-     - release-6, sign-off
+     - release-8, sign-off
 
-In release-6 both drops peak at ``u_request_queue/u_high`` (14.1 mV on VDD, 20 mV on VSS). The block's
+In release-8 both drops peak at ``u_request_queue/u_high`` (14.1 mV on VDD, 20.1 mV on VSS). The block's
 drop is measured from ideal sources at those points, so the drop of the top's grid and bumps adds to it.
-The 3% limit must be shared between the block and the top. With 2.86% on VSS the block leaves the top
-almost nothing of it. The share has not been set. The SRAM figures are the requirements' assumption,
-not models of the macros, so the macro share of the power and the drop near the north row are
-estimates.
+The 3% limit must be shared between the block and the top. With 2.87% on VSS the block leaves the top
+almost nothing of it. The share has not been set. Sign-off counts each SRAM as the Liberty power of its
+stand-in model (3.02 to 3.05 mW a bank, 5.85 to 5.87 mW a register file) plus the requirements'
+assumption. Neither is a model of the real macros, so the macro share of the power and the drop near the
+north row are estimates.
 
 Routing over the block
 ----------------------
@@ -642,12 +647,13 @@ above M6, because M8 and M9 carry the supply.
      - 97 M7 tracks in each stripe (pitch 64 nm), 1,455 of the 4,354 tracks (33.4%)
      - ``flow/floorplan.tcl``
    * - Block's M7 use
-     - 38.88% of the 4,354 tracks carry a signal or power wire of the block, none in the reserved third
-     - release-6 (``make targets``)
+     - 38.86% of the 4,354 tracks carry a signal or power wire of the block, none in the reserved third
+     - release-8 (``make targets``)
 
-The stripes lie at the same x positions in every copy placed in R0. They are read from the final database
-of release-1 and follow from the outline alone. The open M7 gaps of release-6's LEF abstract have the
-same edges, and none of the block's own M7 shapes in it falls inside a stripe.
+The stripes lie at the same x positions in every copy placed in R0 and follow from the outline alone.
+The edges below are the open M7 gaps of release-8's LEF abstract, and the tracks are the first and last
+M7 tracks of its final database inside each gap. None of the block's own M7 shapes in the abstract, and
+none of its M7 straps, falls inside a stripe.
 
 .. list-table:: Stripe positions (um from the die's west edge)
    :header-rows: 1
@@ -742,20 +748,19 @@ Estimates:
 - Every timing figure on a path through an SRAM, because the macros have a typical view only. Sign-off
   derates them by 10% on top of the 5% of the cells, and the hand-off models give every corner the same
   SRAM view.
-- The SRAM power, taken from the requirements' assumption of 5 and 3 mW a macro.
+- The SRAM power, which adds the requirements' assumption of 5 and 3 mW a macro to the stand-in models'
+  Liberty power.
 - The supply points of the drop figure, which rest on an assumed bump array.
 
 Open:
 
-- The block is not signed off. Release-6's sign-off ended ``SIGNOFF FAIL`` on the clock slew at TT, and
-  with that miss added to ``signoff/pending``, which holds release-6's rows, its clocks and electrical
-  checks are open (runs/release-6.rst). No release bars have run on it.
-- Setup and hold pass in both modes at every corner in release-6 (+1.4 ps at SS, +3.4 ps hold).
-- ``mrsp_ready`` has only 6.8 ps of setup slack at SS into the block (release-6).
-- Clock slew at TT (181.25 ps against 60 ps on 10 of 17,612 clock pins, one response queue gate copy's
-  leaf) and data slew (13 pins over 0.32 ns at SS, 4 at TT) are open (release-6).
-- ``core_clk`` misses its insertion (422.8 ps) and skew (137.4 ps) targets at SS and its skew at FF
-  (102.5 ps), all set by that leaf (release-6); release-4's tree read 363.6 and 82.0 ps at SS.
+- Release-8's layout was not rebuilt from an empty build folder at ``a027761``.
+- ``mrsp_ready`` has only 17.8 ps of setup slack at SS into the block (release-8), the least of any
+  port.
+- Sign-off's DRC deck ran on 73 of the die's 364 windows, and its equivalence and RTL proofs compare the
+  design with ``scan_en`` and ``scan_mode`` low only. The RTL proof proves 17,882 of 17,883
+  registers' next states, and the last (``u_link_control.held_good``) rests on 64 random runs of 20,000
+  cycles (release-8).
 - The share of the 3% drop limit between the block and the top is not set, and no bump map of the SoC
   has been given.
 - The hand-off models cover the functional mode only. There is no model of the shift mode, no capture
@@ -767,12 +772,14 @@ Open:
 Sources of the figures
 ----------------------
 
-Release-6 ran in a build folder of its own (``build/`` below), with ``make final`` and ``make signoff``
-at commit ``7d62286`` from the global-route stage of a folder that started empty at ``a87de8c``. The
-figures marked release-6 were read from that folder as follows. Its sign-off report and the checks of
-``make handoff`` name the same final database, ``6_final.odb`` with SHA-256
-``f705b1e62f7ecef24c52f5ed61d8a0710c9b7aecb74df6cae8bd9521eb39af43``. The strap and stripe positions
-were read in the same places in release-1's build folder. The others come from the records of their runs.
+Release-8 ran in the build folder ``build/`` at commit ``a027761``. The folder held a routed database
+of the same RTL, and the stages up to ``make route-fix`` were up to date and did not run again. ``make
+slew-fix`` and ``make final`` then ran the slew mend, the flavour swap, fill and the final stage, and
+``make signoff SIGNOFF_ARGS=--record PIN_TABLE_RUN=release-8`` ran sign-off with the project's own
+checks beside it and ``make targets`` after it. The figures marked release-8 were read from that folder
+as follows. The sign-off report's inputs, the checks of ``make handoff`` and ``sha256sum`` all give the
+final database ``6_final.odb`` the SHA-256
+``d4a707c22cdf7bf69316b77fce0fcef83792bcfc92f7394dd8d71dc1fa129452``.
 
 .. list-table::
    :header-rows: 1
@@ -792,7 +799,7 @@ were read in the same places in release-1's build folder. The others come from t
        for each group, corner and check, and the mean ``core_clk`` arrival, to ``port_timing_slow.txt``
        and ``port_timing_fast.txt`` in ``build/flow/reports/asap7/cni_rx/base``, and its logs to
        ``port_timing_slow.log`` and ``port_timing_fast.log`` in ``build/flow/logs/asap7/cni_rx/base``.
-       For release-6 it ran on the same build folder after sign-off, one session a corner on 8 threads
+       For release-8 it ran inside ``make signoff``, one session a corner on 4 threads
    * - Sign-off's output slack and input bounds
      - Port timing
      - The ``slack`` lines (endpoint, startpoint and slack) of
@@ -828,18 +835,23 @@ were read in the same places in release-1's build folder. The others come from t
      - ``build/sim/scan_shift/run/trace.log`` (one ``chain`` line each, with its flops and inversions),
        the order of the flops in each chain in ``chains.txt`` beside it, and the shift of each chain with
        its polarity in ``sim.log``. The trace and shift lines are also in ``build/own_checks.log``
+   * - Four-state check of the final netlist
+     - Resets
+     - ``build/sim/x_sim_final/run/sim.log``, run on ``build/sim/netlists/6_final.v`` as written from
+       the final database, and its ``X-SIM`` line in ``build/own_checks.log``
    * - Supply straps and M7 stripes
      - Power, Reserved M7 stripes
-     - The special wires of ``VDD`` and ``VSS`` and the M7 obstructions of release-1's
-       ``build/flow/results/asap7/cni_rx/base/6_final.odb``, compared with the M9 supply pins and the
-       M7 obstructions of release-6's ``build/handoff/cni_rx.lef``
+     - The special wires of ``VDD`` and ``VSS`` on M7 to M9 and the M7 track grid of
+       ``build/flow/results/asap7/cni_rx/base/6_final.odb``, read in an OpenROAD session, and the M9
+       supply pins and M7 obstructions of ``build/handoff/cni_rx.lef``
    * - M7 use of the block
      - Reserved M7 stripes
      - ``build/targets/targets.txt`` (``m7_block_track_pct``, ``m7_reserved_tracks_with_signal``), with
        the track count in ``m7_tracks.log`` beside the clock logs
-   * - Verdict
+   * - Verdict and what sign-off left out
      - Introduction, Estimates and open items
-     - ``report.json`` (``verdict``) and the last line of the sign-off run
+     - ``report.json`` (``verdict``, ``release``, and the notes of the checks ``drc``, ``equiv`` and
+       ``rtl``), the ``PASS`` lines and the last line of the sign-off run, and ``build/own_checks.log``
 
 The outline, the pin positions, the supply straps and the M7 stripes are set by the flow scripts and
 change only with them.

@@ -660,6 +660,10 @@ Every path from a clock pin then passes the same number of stages. Clock nets ar
 width on M5, where the width table allows it. The scan chains are then stitched again by clock leaf and
 macro column (``flow/post_cts.tcl``), and a step of its own (``flow/cts_repair.tcl``) reads the
 constraints with the tree built and repairs slew, capacitance, setup and hold at both corners.
+The tree is built and repaired in LVT. On the routed database, every buffer and gate of ``core_clk``'s
+tree takes its SLVT twin before the setup swaps (``flow/vt_swap.tcl``), which brings its insertion from
+365.6 to 316.2 ps and its skew from 80.1 to 68.9 ps at SS (runs release-7 and release-8). The lane
+trees stay LVT.
 
 The tree builder, which the flow used up to signoff-4, treated each clock gate as a macro sink and built
 a second tree under it, and balanced gated against free registers only by stacking buffers on the free
@@ -914,15 +918,18 @@ against 10.5% and 17.5% for the grid of route-3 (estimates, not sign-off figures
 Closure plan
 ------------
 
-- LVT first (flops, clock tree, port drivers), SLVT only where repair needs it, at most 28% of cells. The
+- LVT first (flops, lane clock trees, port drivers), SLVT for the routed ``core_clk`` tree and where repair
+  needs it, at most 28% of cells. The
   platform's don't-use list bars SDF*, ICG* and the *xp* cells, so our configuration keeps its own list,
   with DFFHQx4 added because it has no scan twin.
 - Synthesis at SS, with scan flops and clock gates in the netlist before the first placement. Long paths
   are fixed in the RTL while placed WNS is worse than 5% of the period (47 ps).
 - Repair at both corners. Hold is fixed at FF, with room for about five buffers at each SRAM input
   (50 ps of hold at the macro pins).
-- On the routed database, before the fill, cells on setup paths with less than 2 ps of slack take their
-  SLVT twin, five paths to each endpoint a round, in rounds until none is left or none of their cells
+- On the routed database, the slew mend (``flow/slew_fix.tcl``) resizes or splits clock leaves and nets
+  that the detailed route lengthened past their sizing and routes them again, in two passes, since its
+  own route lengthens a few nets again. Before the fill, the ``core_clk`` tree and then cells on setup
+  paths with less than 2 ps of slack take their SLVT twin, five paths to each endpoint a round, in rounds until none is left or none of their cells
   can change, and cells on failing hold paths take their RVT twin (``flow/vt_swap.tcl``). The twins keep outline and pin shapes,
   so no wire is redone (run eco-2). The swaps run outside incremental global routing, whose end
   destroys the wires of every net whose cells changed, and the stage stops if any signal net has lost

@@ -421,6 +421,19 @@ count unless the row says sign-off.
      - clock slew 58.0 ps at TT (passes); 7 slew violators at SS; ``core_clk`` 365.6 ps insertion and
        80.1 ps skew at SS; 824,534 um of wire; SIGNOFF OPEN
      - :doc:`release-7`
+   * - release-8
+     - release-7's routed database with a second slew mend pass (commit ``a027761``: 1 leaf and 4
+       drivers resized, 3 nets split, 20 nets routed again) and the ``core_clk`` tree in SLVT ahead of
+       the flavour swap rounds (commit ``dd3091b``); to sign-off with ``--record``. A first sign-off of
+       the tree swap alone left 7 slew pins at SS (0.3965 ns)
+     - +3.46 at sign-off
+     - 0
+     - +3.6 at sign-off
+     - none (release-7's global routes)
+     - the second pass's route 656 in its first pass, 0 after 9; sign-off drc passes
+     - ``core_clk`` 316.2 ps insertion and 68.9 ps skew at SS; clock slew 55.8 ps at TT; no slew
+       violator; 824,391 um of wire; SIGNOFF PASS; release bars pass
+     - :doc:`release-8`
 
 Build and CI times
 ------------------
@@ -439,6 +452,11 @@ design at 07:43 (global placement 8 min 5 s), the tree repair to 08:11, the glob
 detailed routing 58 min 17 s on 14 threads, ``make route-fix`` 09:41 to 10:25 (three attempts), ``make
 slew-fix`` 10:25 to 10:49 (its route 16 min 7 s), the flavour swap, fill and final stages about 8
 minutes, and sign-off 24 minutes with the own checks beside it, then ``make targets`` about 2.
+
+Release-8 ran in release-7's build folder from its routed database: ``make slew-fix`` with both
+passes 14:20 to 15:04 (the second pass's extraction and mend 3 minutes, its route of 20 nets 17
+minutes on 14 threads, beside the first sign-off), the flavour swap, fill and final stages 8 minutes,
+and sign-off 15:13 to 15:48 with the own checks and ``make targets``.
 
 Release-5 (commit ``86bb0a4``) started at 15:26 from an empty build folder: synthesis to the placed
 design 25 minutes, its repair and the tree 8, the tree repair 47 (to 16:46), the first global-route stage
